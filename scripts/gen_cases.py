@@ -1,0 +1,684 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import random
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, ROOT)
+
+from model import lockstep  # noqa: E402
+from model import rxc_model as arith  # noqa: E402
+from model import stimulus  # noqa: E402
+from model.lockstep import CORE_PERIOD_PS, Command, Event, Scenario, ScenarioError  # noqa: E402
+
+NOMINAL_FS = 8_000_000
+FAST_FS = 7_999_200
+SLOW_FS = 8_000_800
+MAX_EVENTS = 8
+MAX_SIMULATED_NS = 15_000
+ALL = (0, 1, 2, 3)
+
+# first stream line when the host loads a full coefficient set and kernel
+FIRST_LINE = 112
+GAP_LINES = 24
+
+
+def ppm_period(ppm):
+    return round(NOMINAL_FS / (1 + ppm * 1e-6))
+
+
+def words_for(blocks):
+    return 16 + 12 * (blocks - 1)
+
+
+class Case:
+    def __init__(self, name, seed, periods, offsets_ps, delay_ps=1500):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.lanes = [stimulus.LaneLines(p, o) for p, o in zip(periods, offsets_ps)]
+        self.delay_ps = delay_ps
+        self.commands = []
+        self.windows = []
+        self.events = []
+        self.backpressure = None
+        self.figures = False
+        self.description = ""
+        self.plan = None
+        self.outcome = None
+
+    # stimulus
+
+    def stream(self, lanes, line, blocks, extra=0, level=None, peak=None, count=None):
+        count = count if count is not None else words_for(blocks) + extra
+        for n in lanes:
+            lane = self.lanes[n]
+            if len(lane.lines) > line:
+                raise ValueError(f"{self.name}: lane {n} already has {len(lane.lines)} lines, not {line}")
+            lane.idle(line - len(lane.lines))
+            chosen_level = level if level is not None else self.rng.uniform(0.08, 0.45)
+            chosen_peak = peak if peak is not None else self.rng.random() < 0.35
+            lane.words(stimulus.stream_words(self.rng, count, chosen_level, chosen_peak))
+        return line + count
+
+    def at(self, cycle, words, anchor=None):
+        if isinstance(words, int):
+            words = [words]
+        for word in words:
+            self.commands.append(Command(cycle, word, anchor))
+        return cycle + len(words)
+
+    def load_set(self, cycle, coefficients=None, anchor=None):
+        coefficients = coefficients or stimulus.random_coefficients(self.rng)
+        for address, word in enumerate(arith.coefficient_words(coefficients)):
+            cycle = self.at(cycle, arith.coefficient_command(address, word), anchor)
+        return cycle
+
+    def load_kernel(self, cycle, words=None, anchor=None, addresses=range(256)):
+        words = words or stimulus.random_kernel(self.rng)
+        for address in addresses:
+            cycle = self.at(cycle, arith.kernel_command(address, words[address]), anchor)
+        return cycle
+
+    def setup(self, cycle=25, anchor=None):
+        cycle = self.load_set(cycle, anchor=anchor)
+        cycle = self.load_kernel(cycle, anchor=anchor)
+        return self.at(cycle, arith.swap_command(0), anchor)
+
+    def event(self, kind, start_ps, length_ps):
+        self.events.append(Event(kind, round(start_ps), round(length_ps)))
+        return len(self.events) - 1
+
+    def edge_ps(self, lane, line):
+        edges = lockstep.lane_edges(lane, self.scenario_lane(lane), self.events, line + 1)
+        return edges[line] / 1000
+
+    def line_at(self, lane, time_ps):
+        edges = lockstep.lane_edges(lane, self.scenario_lane(lane), self.events,
+                                    self.lanes[lane].line_at(time_ps) + 400)
+        return sum(1 for edge in edges if edge < time_ps * 1000)
+
+    def cycle_of(self, lane, line):
+        return math.ceil(self.edge_ps(lane, line) / CORE_PERIOD_PS)
+
+    def scenario_lane(self, n):
+        lane = self.lanes[n]
+        return lockstep.Lane(lane.period_fs, lane.first_edge_ps, lane.lines)
+
+    def scenario(self, with_windows=True, end_cycle=None):
+        length = max(len(lane.lines) for lane in self.lanes) + 8
+        lanes = [lockstep.Lane(lane.period_fs, lane.first_edge_ps, lane.lines + [(0, 0)] * (length - len(lane.lines)))
+                 for lane in self.lanes]
+        commands = list(self.commands)
+        if with_windows:
+            commands += [window.command for window in self.windows]
+        commands.sort(key=lambda c: c.cycle)
+        end_cycle = end_cycle or self.end_cycle()
+        return Scenario(lanes, commands, list(self.events),
+                        self.delay_ps, self.backpressure, end_cycle, self.figures)
+
+    def end_cycle(self):
+        last_line = max(len(lane.lines) for lane in self.lanes)
+        return math.ceil(max(self.edge_ps(n, last_line) for n in range(4)) / CORE_PERIOD_PS) + 400
+
+    # planning
+
+    def planned(self):
+        if self.plan is None:
+            self.plan = lockstep.CoreModel(self.scenario(with_windows=False), lockstep.Timing()).run(self.end_cycle())
+        return self.plan
+
+    def release(self, epoch, block):
+        for release in self.planned().releases:
+            if release.epoch == epoch and release.block == block:
+                return release
+        raise ValueError(f"{self.name}: no release of block {block} in stream {epoch}")
+
+    def uncertain(self):
+        membership = []
+        for timing in lockstep.VARIANTS:
+            model = lockstep.CoreModel(self.scenario(with_windows=False), timing).run(self.end_cycle())
+            membership.append({(r.epoch, r.block): frozenset(r.participants) for r in model.releases})
+        keys = set().union(*membership)
+        return {key for key in keys if len({m.get(key) for m in membership}) > 1}
+
+    def window(self, epoch, first, length, flags=0, expect="ok", cycle=None, lead=70):
+        if cycle is None:
+            cycle = self.release(epoch, first).cycle - lead
+        number = len(self.windows)
+        self.windows.append(PlannedWindow(number, epoch, first, length, flags, expect,
+                                          Command(cycle, arith.window_command(first, length))))
+        return self.windows[-1]
+
+    def windows_over(self, epoch, first, lengths, flags=0):
+        for length in lengths:
+            self.window(epoch, first, length, flags)
+            first += length
+        return first
+
+    # evaluation
+
+    def evaluate(self):
+        scenario = self.scenario()
+        self.outcome = lockstep.evaluate(scenario)
+        self.check_intent()
+        return self.outcome
+
+    def check_intent(self):
+        model = self.outcome.model
+        if len(model.windows) != len(self.windows):
+            raise ScenarioError(f"{self.name}: {len(model.windows)} window commands accepted, {len(self.windows)} planned")
+        headers = {(e.number, e.accepted): e.header for e in self.outcome.expected}
+        planned_order = sorted(self.windows, key=lambda w: (w.command.cycle, w.number))
+        for planned, window in zip(planned_order, model.windows):
+            where = f"{self.name}: window for block {planned.first} of stream {planned.epoch}"
+            if planned.expect != "ok":
+                if window.status != planned.expect:
+                    raise ScenarioError(f"{where} ended as {window.status}, planned {planned.expect}")
+                continue
+            if window.status != "closed":
+                raise ScenarioError(f"{where} ended as {window.status}")
+            if window.first != planned.first or window.releases[0].epoch != planned.epoch:
+                raise ScenarioError(f"{where} opened elsewhere")
+            flags = headers[(window.number, window.accepted)] >> 40 & 0xF
+            if flags != planned.flags:
+                raise ScenarioError(f"{where} has lane flags {flags:04b}, planned {planned.flags:04b}")
+
+
+class PlannedWindow:
+    def __init__(self, number, epoch, first, length, flags, expect, command):
+        self.number = number
+        self.epoch = epoch
+        self.first = first
+        self.length = length
+        self.flags = flags
+        self.expect = expect
+        self.command = command
+
+
+# case files
+
+def hex_lines(values, digits):
+    return "".join(f"{value:0{digits}x}\n" for value in values)
+
+
+def end_time_ns(case):
+    expected = case.outcome.expected
+    last = max(e.last_release for e in expected) + lockstep.LAST_WORD_LATE_CYCLES + 400
+    if case.backpressure:
+        low, period, _ = case.backpressure
+        last += 2 * period + low
+    return math.ceil(last * CORE_PERIOD_PS / 1000)
+
+
+def fifo_note(case):
+    expected = case.outcome.expected
+    outcomes = [lockstep.fifo_outcome(expected, case.backpressure, latency, slack)
+                for latency in range(lockstep.HEADER_EARLY_CYCLES, lockstep.HEADER_LATE_CYCLES + 1, 5)
+                for slack in (-4, 0, 4)]
+    dropped = sum(1 for i in range(len(expected)) if not any(o[i] for o in outcomes))
+    kept = sum(1 for i in range(len(expected)) if all(o[i] for o in outcomes))
+    return (f"Under every latency {dropped} windows are dropped and {kept} are kept, and "
+            f"the other {len(expected) - dropped - kept} may go either way.")
+
+
+def write_case(case, folder):
+    scenario = case.scenario()
+    outcome = case.outcome
+    expected = outcome.expected
+    os.makedirs(folder, exist_ok=True)
+    lines = len(scenario.lanes[0].lines)
+    end_ns = end_time_ns(case)
+    if end_ns > MAX_SIMULATED_NS:
+        raise ScenarioError(f"{case.name}: {end_ns} ns of simulated time")
+    if len(scenario.events) > MAX_EVENTS:
+        raise ScenarioError(f"{case.name}: {len(scenario.events)} events")
+
+    config = [0] * 64
+    config[0] = CORE_PERIOD_PS
+    for n, lane in enumerate(scenario.lanes):
+        config[1 + n] = lane.period_fs
+        config[5 + n] = lane.first_edge_ps
+    config[9] = lines
+    config[10] = len(scenario.commands)
+    config[11] = len(expected)
+    if case.backpressure:
+        config[12] = 1
+        config[13:16] = case.backpressure
+    config[16] = len(scenario.events)
+    for e, event in enumerate(scenario.events):
+        config[17 + 3 * e:20 + 3 * e] = [event.kind, event.start_ps, event.length_ps]
+    config[41] = end_ns
+    config[42] = (1 if case.figures else 0) | (2 if case.backpressure else 0)
+    config[43] = case.delay_ps
+
+    files = {"cfg.hex": hex_lines(config, 8)}
+    for n, lane in enumerate(scenario.lanes):
+        files[f"lane{n}.hex"] = hex_lines((valid << 64 | data for valid, data in lane.lines), 17)
+    files["cmd.hex"] = hex_lines((c.cycle << 64 | c.word for c in scenario.commands), 24)
+    windows = []
+    results = []
+    for window, may_drop in zip(expected, outcome.may_drop):
+        flags = window.flags | (1 if may_drop else 0)
+        line0, line1, line2, line3 = window.lines
+        windows.append(line3 << 128 | line2 << 96 | line1 << 64 | line0 << 32 | flags)
+        results.append(window.header_mask << 64 | window.header)
+        results.extend(((1 << 64) - 1) << 64 | word for word in window.words)
+    files["win.hex"] = hex_lines(windows, 40)
+    files["exp.hex"] = hex_lines(results, 32)
+    for name, text in files.items():
+        with open(os.path.join(folder, name), "w") as handle:
+            handle.write(text)
+    return {"lines": lines, "commands": len(scenario.commands), "windows": len(expected),
+            "may_drop": sum(outcome.may_drop), "end_ns": end_ns,
+            "blocks": len(outcome.model.releases)}
+
+
+def write_readme(cases, folder):
+    text = ["Test cases", "==========", "",
+            "The case folders listed below, and this file, are written by",
+            "``scripts/gen_cases.py`` from fixed seeds and must not be edited by hand. Run",
+            "``python3 scripts/gen_cases.py`` to write them again, and the output is the same on",
+            "every run. The file formats are those of the testbench, and the expected results",
+            "come from the reference model in ``model/``.", "",
+            "Every expected word is checked in full, so every mask is all ones. In",
+            "``win.hex`` the line of a lane that did not take part in the window's last block",
+            "is 0. A stopped lane clock is taken to keep its phase, so that the edges which",
+            "would have fallen inside the stop are missing and the later ones are unchanged.",
+            "The core reset is taken to clear the stream detection on the lane side as well.",
+            "Every case restarts the lanes well after a core reset, so the results hold",
+            "either way.", "",
+            "The model cannot reproduce the exact core cycle of a release, so every case is",
+            "evaluated under nine timing variants: the nominal one, synchronizer and control",
+            "latency at both ends, every command 20 core cycles earlier and later, the",
+            "deskew limits 40 core cycles lower and higher (the overflow mark 5 words), and",
+            "every event 40 core cycles earlier and later. The generator fails when any",
+            "expected word differs between variants, so windows are placed away from the",
+            "blocks whose lane membership depends on such timing.", "",
+            "Cases", "-----", ""]
+    for case in cases:
+        text += [f"``{case.name}``", "~" * (len(case.name) + 4), ""]
+        text += wrap(case.description) + [""]
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write("\n".join(text).rstrip() + "\n")
+
+
+def wrap(paragraph, width=79):
+    lines = []
+    line = ""
+    for word in paragraph.split():
+        if line and len(line) + 1 + len(word) > width:
+            lines.append(line)
+            line = word
+        else:
+            line = f"{line} {word}" if line else word
+    if line:
+        lines.append(line)
+    return lines
+
+
+# cases
+
+def workload():
+    case = Case("workload", 101, [FAST_FS] * 4, [1200, 4300, 7900, 10400], 1500)
+    case.figures = True
+    case.setup()
+    case.stream(ALL, FIRST_LINE, 74)
+    lengths = [5, 1, 3, 8, 2, 42, 4, 1, 2, 1]
+    end = case.windows_over(0, 0, lengths)
+    case.description = (
+        f"All four lanes run at +100 ppm with first clock edges within 10 ns of each other. The host "
+        f"loads a coefficient set and the whole kernel and swaps the set in for block 0. One stream of "
+        f"74 blocks carries {len(lengths)} back-to-back windows over blocks 0 to {end - 1}, with lengths "
+        f"from 1 to 42 blocks, so the kernel is read over its whole depth. There is no backpressure, and "
+        f"every window counts for the throughput and latency figures.")
+    return case
+
+
+def skew():
+    periods = [ppm_period(100), ppm_period(-100), ppm_period(50), ppm_period(-100)]
+    case = Case("skew", 102, periods, [81000, 1000, 41000, 21000], 4000)
+    case.setup()
+    end = case.stream(ALL, FIRST_LINE, 30)
+    second = end + GAP_LINES
+    case.stream(ALL, second, 25)
+    reset_line = second + 200
+    reset_ps = case.edge_ps(1, reset_line) + 3100
+    anchor = case.event(lockstep.CORE_RESET, reset_ps, 40_000)
+    reload = math.ceil((reset_ps + 40_000) / CORE_PERIOD_PS) + 12
+    case.setup(reload, anchor)
+    third = second + words_for(25) + GAP_LINES + 2
+    case.stream(ALL, third, 22)
+    case.plan = None
+    for first, length in ((0, 3), (5, 2), (10, 6), (20, 4)):
+        case.window(0, first, length)
+    case.window(0, 27, 6, expect="aborted")
+    for first, length in ((0, 2), (3, 5), (9, 2)):
+        case.window(1, first, length)
+    for first, length in ((0, 1), (1, 7), (12, 5)):
+        case.window(2, first, length)
+    case.description = (
+        "The lanes run at +100, -100, +50 and -100 ppm, and their first clock edges are spread over 80 ns, "
+        "the latest on the fastest lane so that the drift narrows the skew. A first stream of 30 blocks is "
+        "followed by a restart of all lanes (24 lane cycles with lane_valid low) into a second stream with "
+        "the same skew. A window over blocks 27 to 32 is still open when the first stream ends. It is aborted when the group goes idle and counted in the next header. In the middle of the second stream the core is reset for 40 ns while the lanes keep "
+        "sending. The host then loads a new coefficient set and kernel, and the lanes restart into a third "
+        "stream. Windows in each stream are checked bit for bit. Windows of the second stream end well "
+        "before the reset, so none of their results are in flight when it is asserted.")
+    return case
+
+
+def lane_reset():
+    periods = [ppm_period(40), ppm_period(-60), ppm_period(100), ppm_period(-20)]
+    case = Case("lane_reset", 103, periods, [3000, 21000, 9000, 35000], 2500)
+    case.setup()
+    end = case.stream(ALL, FIRST_LINE, 36)
+    second = end + GAP_LINES
+    end = case.stream(ALL, second, 36)
+    third = end + GAP_LINES
+    case.stream(ALL, third, 11)
+    resets = [(0, FIRST_LINE + 16 + 12 * 9 + 5, 25_000), (2, FIRST_LINE + 16 + 12 * 20 + 5, 30_000),
+              (1, second + 16 + 12 * 9 + 5, 20_000), (3, second + 16 + 12 * 20 + 5, 45_000)]
+    for lane, line, length in resets:
+        case.event(lockstep.LANE_RESET + lane, case.edge_ps(lane, line) + 2900, length)
+    for first, length, flags in ((0, 4, 0), (4, 3, 0), (12, 5, 1), (17, 2, 1), (23, 6, 5), (30, 3, 5)):
+        case.window(0, first, length, flags)
+    for first, length, flags in ((0, 6, 0), (12, 4, 2), (17, 2, 2), (23, 8, 10)):
+        case.window(1, first, length, flags)
+    for first, length in ((0, 3), (3, 5)):
+        case.window(2, first, length)
+    case.description = (
+        "Each lane is reset once on its own while traffic runs: lane 0 (25 ns) near block 9 and lane 2 "
+        "(30 ns) near block 20 of the first stream, lane 1 (20 ns) near block 9 and lane 3 (45 ns) near "
+        "block 20 of the second. The reset lane's stream goes on with lane_valid high from the first lane "
+        "cycle after the reset, so its lane side ignores the words until the next gap. The other lanes run "
+        "on, and their windows are bit-exact with the reset lane's operands zero and its header flag set. "
+        "All lanes rejoin at the following full restart. No window covers the two blocks next to a reset, "
+        "whose membership depends on the reset's timing against the release.")
+    return case
+
+
+def core_reset():
+    periods = [ppm_period(-30), ppm_period(70), ppm_period(10), ppm_period(-90)]
+    case = Case("core_reset", 104, periods, [5000, 15000, 25000, 30000], 900)
+    case.setup()
+    end = case.stream(ALL, FIRST_LINE, 30)
+    reset_ps = case.edge_ps(0, FIRST_LINE + 16 + 12 * 18 + 6) + 2000
+    anchor = case.event(lockstep.CORE_RESET, reset_ps, 16_000)
+    # offered while the reset is asserted, so it is waiting when cmd_ready rises
+    first_command = math.ceil(reset_ps / CORE_PERIOD_PS) + 6
+    case.setup(first_command, anchor)
+    case.stream(ALL, end + GAP_LINES, 28)
+    for first, length in ((0, 5), (5, 1), (8, 6)):
+        case.window(0, first, length)
+    for first, length in ((0, 2), (2, 10), (14, 3), (20, 5)):
+        case.window(1, first, length)
+    case.description = (
+        "A 16 ns core reset hits the first stream near block 18 while the lanes keep sending. The first "
+        "command of the reload (a coefficient write) is offered while the reset is still asserted, so it "
+        "waits on cmd_valid for the first cycle in which cmd_ready is high, and a lost word would shift "
+        "every later command. The host reloads the coefficients and the kernel, swaps for block 0, and "
+        "the lanes restart into a second stream whose windows are bit-exact. Window numbers start again "
+        "from 0 after the reset.")
+    return case
+
+
+def reset_min():
+    base = 1000
+    # lane edges are spaced so that one assertion meets each lane at its own offset
+    offsets = [base + (5846 - (3 + n) * 941) % 8000 for n in range(4)]
+    case = Case("reset_min", 105, [NOMINAL_FS] * 4, offsets, 1500)
+    case.setup()
+    end = case.stream(ALL, FIRST_LINE, 40)
+    for lane, block in ((0, 8), (1, 16), (2, 24)):
+        line = FIRST_LINE + 16 + 12 * block + 4
+        case.event(lockstep.LANE_RESET + lane, case.edge_ps(lane, line) + lane * CORE_PERIOD_PS + 200, 16_000)
+    together = case.edge_ps(3, FIRST_LINE + 16 + 12 * 32 + 4) + 6 * CORE_PERIOD_PS + 200
+    anchor = case.event(lockstep.CORE_RESET, together, 16_000)
+    for lane in range(4):
+        case.event(lockstep.LANE_RESET + lane, together, 16_000)
+    case.setup(math.ceil((together + 16_000) / CORE_PERIOD_PS) + 12, anchor)
+    case.stream(ALL, end + GAP_LINES, 20)
+    for first, length, flags in ((0, 5, 0), (11, 3, 1), (19, 3, 3), (27, 3, 7)):
+        case.window(0, first, length, flags)
+    for first, length in ((0, 3), (3, 6), (10, 4), (15, 2)):
+        case.window(1, first, length)
+    case.description = (
+        "Every reset is 16 ns long, the minimum. Lanes 0, 1 and 2 are reset on their own near blocks 8, "
+        "16 and 24 of a running stream, asserted 0.2, 1.1 and 2.1 ns after a rising edge of their own lane "
+        "clock. Near block 32, while only lane 3 still runs, the core reset and all four lane resets are "
+        "asserted together, and the lane clocks are phased so that this assertion falls 3 to 6 core cycles "
+        "after each lane's edge. The host reloads and all lanes restart, and the windows of the new stream "
+        "are bit-exact. Windows of the first stream avoid the blocks next to each lane reset. The event "
+        "table holds eight events, so lane 3 is reset at minimum length only together with the others.")
+    return case
+
+
+def stop_clock():
+    periods = [ppm_period(100), ppm_period(-100), ppm_period(0), ppm_period(50)]
+    case = Case("stop_clock", 106, periods, [2000, 30000, 12000, 50000], 3200)
+    case.setup()
+    stop_ps = case.edge_ps(2, FIRST_LINE + 16 + 12 * 15 + 3) + 2000
+    case.event(lockstep.CLOCK_STOP + 2, stop_ps, 500_000)
+    end = case.stream((0, 1, 3), FIRST_LINE, 40)
+    restart_ps = case.edge_ps(0, end + GAP_LINES)
+    lane2_restart = case.line_at(2, restart_ps - 10_000)
+    case.stream((2,), FIRST_LINE, 40, count=lane2_restart - GAP_LINES - FIRST_LINE)
+    case.stream((0, 1, 3), end + GAP_LINES, 16)
+    case.stream((2,), lane2_restart, 16)
+    for first, length, flags in ((0, 4, 0), (5, 5, 0), (20, 6, 4), (28, 5, 4)):
+        case.window(0, first, length, flags)
+    for first, length in ((0, 3), (3, 5), (9, 4)):
+        case.window(1, first, length)
+    case.description = (
+        "Lane 2's clock is held low for 500 ns near block 15 of the first stream while its stream is in "
+        "progress. The other lanes wait for the deskew limit, drop lane 2 and go on, bit-exact with lane "
+        "2's operands zero and its flag set. When the clock returns, lane 2 goes on with the words of its "
+        "old stream, which the core side discards, and it rejoins at the next full restart. Its lines are "
+        "shortened by the edges lost during the stop so that its new stream starts with the others. The "
+        "blocks around the stop are not covered by windows.")
+    return case
+
+
+def enable():
+    periods = [ppm_period(0), ppm_period(60), ppm_period(-40), ppm_period(90)]
+    case = Case("enable", 107, periods, [4000, 16000, 28000, 8000], 700)
+    case.setup()
+    line = FIRST_LINE
+    starts = []
+    for _ in range(4):
+        starts.append(line)
+        line = case.stream(ALL, line, 14) + GAP_LINES
+    for epoch, mask in ((0, 0b1101), (1, 0b0111), (2, 0b1111)):
+        case.at(case.cycle_of(0, starts[epoch] + 16 + 12 * 7 + 6), arith.enable_command(mask))
+    plan = {0: [(0, 3, 0), (4, 6, 0)], 1: [(0, 4, 2), (6, 5, 2)], 2: [(0, 3, 8), (5, 6, 8)], 3: [(0, 4, 0), (5, 6, 0)]}
+    for epoch, windows in plan.items():
+        for first, length, flags in windows:
+            case.window(epoch, first, length, flags)
+            if (epoch, first) == (2, 0):
+                cycle = case.release(2, 2).cycle + 30
+                case.window(2, 3, 0, expect="length", cycle=cycle)
+                case.window(2, 3, 43, expect="length", cycle=cycle)
+            if (epoch, first) == (2, 5):
+                cycle = case.release(2, 12).cycle + 100
+                for _ in range(270):
+                    case.window(3, 1, 0, expect="length", cycle=cycle)
+    case.description = (
+        "Four streams of 14 blocks. In the middle of the first the host disables lane 1, which still "
+        "finishes that stream, so the second stream runs on lanes 0, 2 and 3 with lane 1 flagged, and block 0 "
+        "is released as soon as the three enabled lanes offer it. In the middle of the second stream lane 1 "
+        "is enabled again and lane 3, an edge lane, is disabled, so the third stream runs on lanes 0 to 2. "
+        "All lanes are enabled in the third stream and take part in the fourth. Every enable change is made "
+        "well away from a stream start. Window commands of length 0 and 43 are sent in the third stream. "
+        "Each takes a window number and is counted as dropped in the next header. Before the fourth stream "
+        "270 more of them saturate the next header's dropped count at 255.")
+    return case
+
+
+def swap():
+    periods = [ppm_period(20), ppm_period(-20), ppm_period(80), ppm_period(-80)]
+    case = Case("swap", 108, periods, [1000, 6000, 11000, 16000], 2000)
+    case.at(25, arith.enable_command(0))
+    case.stream(ALL, 40, 2, count=40)
+    cycle = case.load_set(30)
+    cycle = case.load_kernel(cycle)
+    cycle = case.at(cycle, arith.swap_command(0))
+    spare = stimulus.random_coefficients(case.rng)
+    cycle = case.at(cycle, arith.coefficient_command(7, arith.coefficient_words(spare)[7]))
+    case.at(cycle, arith.enable_command(0b1111))
+    case.stream(ALL, 125, 60)
+
+    def after(block, cycles=30):
+        return case.release(0, block).cycle + cycles
+
+    case.load_set(after(3))
+    cycle = case.at(after(9), arith.swap_command(14))
+    for address in (0, 1):
+        cycle = case.at(cycle, arith.coefficient_command(address, arith.coefficient_words(spare)[address]))
+    case.load_set(after(15))
+    case.at(after(20), arith.swap_command(5))
+    case.at(after(22), arith.swap_command(27))
+    fresh = stimulus.random_kernel(case.rng)
+    case.load_kernel(after(33), fresh, addresses=range(6))
+    for first, length in ((0, 3), (4, 4), (8, 4), (12, 4), (17, 3), (24, 5), (32, 4), (38, 4), (44, 8)):
+        case.window(0, first, length)
+    case.description = (
+        "Start-up order: the lanes are disabled and send a first stream that is ignored, the host loads a "
+        "set and the kernel, sends a swap for block 0 and then one write of the next set, which is "
+        "discarded because the swap is pending (header bit 46 of the first window) without stalling the "
+        "command stream. The lanes are then enabled and restart, and block 0 uses the new set (bit 44). In "
+        "the running stream a second set is loaded and a swap for block 14 is sent, followed at once by two "
+        "shadow writes that are discarded and reported in the next header. The window over blocks 12 to 15 "
+        "uses both sets (bit 45). After the swap a third set is loaded correctly, a swap naming block 5, "
+        "already passed, stays pending until a swap for block 27 replaces it, and the window over blocks "
+        "24 to 28 again mixes sets. Six kernel words are written while the window over blocks 32 to 35 is "
+        "open. They wait for it to close, so that window uses the old kernel and the window from block 38 "
+        "the new one.")
+    return case
+
+
+def block0_skew():
+    periods = [ppm_period(-100), ppm_period(0), ppm_period(30), ppm_period(100)]
+    case = Case("block0_skew", 109, periods, [1000 + 79780, 1000 + 25000, 1000 + 52000, 1000], 400)
+    case.setup()
+    end = case.stream(ALL, FIRST_LINE, 25)
+    case.stream(ALL, end + GAP_LINES, 25)
+    for first, length in ((0, 1), (1, 4), (8, 6), (16, 5)):
+        case.window(0, first, length)
+    for first, length in ((0, 2), (2, 3), (10, 8)):
+        case.window(1, first, length)
+    case.description = (
+        "Lane 3, the early lane, runs at +100 ppm and lane 0, the late lane, at -100 ppm and starts 80 ns "
+        "later, so the last word of block 0 reaches the pins of the two lanes 80.0 ns apart, and lanes 1 and 2 "
+        "lie in between. Block 0 must be released to all four lanes within the 128-cycle limit. A second "
+        "stream starts with the same skew, grown by the drift to about 80.5 ns. Windows start at block 0 of "
+        "both streams.")
+    return case
+
+
+def backpressure():
+    periods = [ppm_period(10), ppm_period(-30), ppm_period(60), ppm_period(-80)]
+    case = Case("backpressure", 110, periods, [3000, 9000, 14000, 6000], 3600)
+    ready = case.setup()
+    case.stream(ALL, FIRST_LINE, 62)
+    lengths = [1, 1, 1, 2, 1, 1, 3, 1, 1, 1, 4, 1, 2, 1, 1, 1, 1, 6, 1, 1, 2, 1, 1, 1, 1, 3, 1, 1, 1, 1]
+    first = 0
+    for index, length in enumerate(lengths):
+        case.window(0, first, length, cycle=ready + 10)
+        first += length + (1 if index % 7 == 6 else 0)
+    case.backpressure = (200, 400, case.release(0, 0).cycle + 60)
+    case.description = (
+        f"One stream of 62 blocks carries {len(lengths)} short windows, mostly back to back. All window "
+        f"commands are offered at once after the setup, so the queue of four fills and cmd_ready stays low "
+        f"until each window opens. res_ready is "
+        f"low for 200 of every 400 core cycles. Windows meet the low phase at every point, so the stall "
+        f"that a window sees ranges from a few cycles to the full 200, and a window whose first result "
+        f"finds the result FIFO still holding its predecessor is dropped whole. A window is marked as "
+        f"droppable unless the FIFO has room for it under every result latency from "
+        f"{lockstep.HEADER_EARLY_CYCLES} to {lockstep.HEADER_LATE_CYCLES} cycles after its last release.")
+    return case
+
+
+def silent_lane():
+    periods = [ppm_period(100), ppm_period(-100), ppm_period(50), ppm_period(0)]
+    case = Case("silent_lane", 111, periods, [2000, 40000, 20000, 60000], 1200)
+    case.setup()
+    end = case.stream((0, 1, 2), FIRST_LINE, 25)
+    case.stream(ALL, end + GAP_LINES, 25)
+    for first, length in ((0, 2), (2, 6), (12, 8)):
+        case.window(0, first, length, 8)
+    for first, length in ((0, 3), (3, 9), (14, 6)):
+        case.window(1, first, length)
+    case.description = (
+        "All lanes are enabled, but lane 3 sends nothing in the first stream. Lanes 0 to 2 offer block 0 "
+        "and are released without lane 3 after 128 cycles, holding about 32 words each. Later blocks follow "
+        "at the release spacing until they catch up, and no lane reaches the overflow mark. Every window of "
+        "the first stream has lane 3's flag set. Lane 3 then starts with the others at a full restart and "
+        "takes part in every window of the second stream.")
+    return case
+
+
+def rejoin():
+    periods = [ppm_period(-50), ppm_period(100), ppm_period(-100), ppm_period(30)]
+    case = Case("rejoin", 112, periods, [7000, 1000, 30000, 18000], 2800)
+    case.setup()
+    end = case.stream((0, 2, 3), FIRST_LINE, 40)
+    cut = words_for(11) + 5
+    case.stream((1,), FIRST_LINE, 11, count=cut)
+    case.stream((1,), FIRST_LINE + cut + 40, 1, count=end - (FIRST_LINE + cut + 40))
+    case.stream(ALL, end + GAP_LINES, 20)
+    for first, length, flags in ((0, 4, 0), (4, 4, 0), (14, 6, 2), (22, 10, 2)):
+        case.window(0, first, length, flags)
+        if first == 4:
+            case.window(0, 6, 2, expect="late", cycle=case.release(0, 6).cycle + 30)
+        if first == 22:
+            case.window(0, 26, 3, expect="overlap", cycle=case.release(0, 23).cycle + 30)
+    for first, length in ((0, 5), (5, 8)):
+        case.window(1, first, length)
+    case.description = (
+        "Lane 1's lane_valid goes low for 40 lane cycles in block 11 of the first stream, as when a PHY "
+        "loses lock, and its stream then starts again alone. The deskew limit drops lane 1, and the others "
+        "go on with lane 1 flagged and its operands zero. Lane 1's new stream enters start and waits while "
+        "the others run, its buffer reaches the overflow mark and it returns to discard, so it stays out "
+        "until the full restart, where it rejoins. Windows avoid the blocks around the gap. A window command "
+        "for block 6 arrives after that block's release and one for blocks 26 to 28 falls inside the open "
+        "window over blocks 22 to 31. Both are dropped and counted in the next header.")
+    return case
+
+
+CASES = [workload, skew, lane_reset, core_reset, reset_min, stop_clock, enable, swap, block0_skew,
+         backpressure, silent_lane, rejoin]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--uncertain", action="store_true",
+                        help="list the blocks whose lane membership depends on timing")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    built = []
+    for make in CASES:
+        start = time.time()
+        case = make()
+        if args.names and case.name not in args.names:
+            continue
+        if args.uncertain:
+            blocks = ", ".join(f"{block} of stream {epoch}" for epoch, block in sorted(case.uncertain()))
+            print(f"{case.name}: uncertain blocks {blocks or 'none'}")
+        case.evaluate()
+        if case.backpressure:
+            case.description += " " + fifo_note(case)
+        summary = write_case(case, os.path.join(args.out, case.name))
+        built.append(case)
+        print(f"{case.name:13s} {summary['lines']:5d} lines {summary['commands']:5d} commands "
+              f"{summary['windows']:3d} windows ({summary['may_drop']} may drop) "
+              f"{summary['blocks']:4d} releases {summary['end_ns']:6d} ns {time.time() - start:5.1f} s")
+    if not args.names:
+        write_readme(built, args.out)
+
+
+if __name__ == "__main__":
+    main()
