@@ -94,12 +94,24 @@ Command stream
 ~~~~~~~~~~~~~~
 
 A word is transferred in each cycle in which ``cmd_valid`` and ``cmd_ready``
-are both high. ``cmd_ready`` is low during core reset and until the reset
-synchronizer releases, while the window queue is full and a window command is
-offered, and while a kernel write waits for an open window to end. It does not
-depend on ``cmd_valid`` except through these conditions, and it never depends
-on a pending swap. The operations and their fields are given in the
-specification under Commands.
+are both high. ``cmd_ready`` is driven by a flip-flop, and ``cmd_data`` and
+``cmd_valid`` go only to flip-flops, so no path runs from a command input to an
+output. Transferred words wait in a buffer of two words and are taken in order,
+one a cycle, and a word acts in the cycle after it is taken. The oldest word is
+held back while it is a window command and the window queue is full (counting
+a window command taken in the cycle before), while it is the command or payload
+word of a kernel write and a window is open or the matrix pass of its last
+block has not ended, and while it is the fourth payload word of a coefficient
+write and a pending or running matrix pass reads the shadow set.
+
+``cmd_ready`` is low from the first ``core_clk`` edge after ``core_rst_n``
+falls until the first edge after the reset synchronizer releases, which is the
+third edge after ``core_rst_n`` rises. After reset it is low exactly in the
+cycles in which the buffer holds two words. It falls in the cycle after a word
+is transferred while the oldest word is held back, and it rises in the cycle
+after that word is taken. When no word is held back, a word can be transferred
+in every cycle. ``cmd_ready`` never depends on a pending swap. The operations
+and their fields are given in the specification under Commands.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -156,7 +168,7 @@ Requests that meet
    * - requests
      - outcome
    * - kernel write and an integration read
-     - the read wins; the write waits with ``cmd_ready`` low until no window
+     - the read wins; the write waits in the decoder until no window
        is open, so a window sees the kernel as it was at its first release
    * - coefficient write while a swap is pending
      - the write is consumed and discarded, header bit 46 is set

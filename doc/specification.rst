@@ -437,7 +437,8 @@ Window commands
 ~~~~~~~~~~~~~~~
 
 A window command receives the next window number and joins a queue of four.
-``cmd_ready`` is low while the queue is full. At each release of block ``r``:
+A window command waits in the decoder while the queue is full, and the
+command stream stops behind it. At each release of block ``r``:
 
 1. A window that ended with block ``r-1`` is closed.
 2. If no window is open and the queue's first window starts at ``r``, it
@@ -472,7 +473,7 @@ both sets are undefined.
 Kernel writes
 ~~~~~~~~~~~~~
 
-A kernel write waits, with ``cmd_ready`` low, while a window is open. A window
+A kernel write waits in the decoder while a window is open. A window
 therefore sees the kernel as it was when its first block was released, and
 integration reads always win the kernel memory's single port. With
 back-to-back windows a kernel write waits until the windows end. The kernel's
