@@ -66,6 +66,9 @@ module rxc_fft_stage #(
     if (rst_n && in_start) begin
       assert (!active);
     end
+    if (rst_n && out_start) begin
+      assert (active && (count == 6'(HALF + 1)));
+    end
   end
 
   rxc_clock_gate u_data_gate (

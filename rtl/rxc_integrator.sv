@@ -39,6 +39,7 @@ module rxc_integrator (
 
   // kernel words 6j to 6j+5 of the block, word u arrives with bin 4u
   logic [5:0][63:0] slot;
+  logic [383:0]     weights;
 
   for (genvar u = 0; u < 6; u++) begin : g_slot
     logic        slot_clk;
@@ -74,7 +75,8 @@ module rxc_integrator (
   assign m = step[2:1];
   assign part = step[0];
   assign position = 5'(tone) * 5'd3 + 5'(m);
-  assign weight = slot[position[4:2]][16 * position[1:0] +: 16];
+  assign weights = slot;
+  assign weight = weights[16 * position +: 16];
   assign operand = part ? sample_q[m] : sample_i[m];
 
   always_ff @(posedge clk) begin

@@ -85,10 +85,12 @@ module rxc_inverse (
 
   always_ff @(posedge sample_clk) begin
     tone <= y_bin[4:2];
-    for (int m = 0; m < 3; m++) begin
-      sample_i[m] <= next_i[m][25:2];
-      sample_q[m] <= next_q[m][25:2];
-    end
+    sample_i[0] <= next_i[0][25:2];
+    sample_q[0] <= next_q[0][25:2];
+    sample_i[1] <= next_i[1][25:2];
+    sample_q[1] <= next_q[1][25:2];
+    sample_i[2] <= next_i[2][25:2];
+    sample_q[2] <= next_q[2][25:2];
   end
 
   always_ff @(posedge clk) begin

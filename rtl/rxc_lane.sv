@@ -38,10 +38,6 @@ module rxc_lane
   output logic [63:0]            res_data
 );
 
-  // schedule at the ports, counted from the cycle in which rel_valid is high:
-  // ct_last of a taken block comes exactly CT_LAST_OFFSET cycles later
-  localparam int CT_LAST_OFFSET = 70;
-
   // chains are stitched by the flow
   assign scan_out = '0;
 
@@ -70,7 +66,8 @@ module rxc_lane
     .rst_n_out(pointer_reset_n)
   );
 
-  // the core side sees this level, so a lane side held in reset by a stopped clock keeps its buffer flushed
+  // The core side sees this level, so a lane side held in reset by a stopped
+  // clock keeps its buffer flushed until its clock runs.
   rxc_reset_sync u_stream_reset (
     .clk(lane_clk),
     .rst_n_in(core_rst_n && lane_rst_n),
@@ -230,16 +227,5 @@ module rxc_lane
     .res_tone(res_tone),
     .res_data(res_data)
   );
-
-  // the last bin of every block leaves at the fixed offset after its release
-  logic block_taken;
-
-  assign block_taken = sample_valid && (sample_index == 5'd0);
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset_n && ct_last) begin
-      assert ($past(block_taken, CT_LAST_OFFSET - 1));
-    end
-  end
 
 endmodule

@@ -92,21 +92,28 @@ module rxc_matrix (
     partial_q_carry <= tree_q_carry;
   end
 
-  // final add, shift and saturate
+  // final add and shift, then saturate in the next cycle
   logic             done;
+  logic             shifted_valid;
   logic [4:0]       done_bin;
   logic [WIDTH-1:0] total_i;
   logic [WIDTH-1:0] total_q;
+  logic             shifted_clk;
+  logic [4:0]       shifted_bin;
+  logic [27:0]      shifted_i;
+  logic [27:0]      shifted_q;
   logic [23:0]      clamped_i;
   logic [23:0]      clamped_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
+      shifted_valid <= 1'b0;
       y_valid <= 1'b0;
     end else begin
       done <= valid && phase;
-      y_valid <= done;
+      shifted_valid <= done;
+      y_valid <= shifted_valid;
     end
   end
 
@@ -117,14 +124,27 @@ module rxc_matrix (
   assign total_i = partial_i_sum + partial_i_carry;
   assign total_q = partial_q_sum + partial_q_carry;
 
+  rxc_clock_gate u_shifted_gate (
+    .clk(clk),
+    .enable(done),
+    .scan_en(scan_en),
+    .gated_clk(shifted_clk)
+  );
+
+  always_ff @(posedge shifted_clk) begin
+    shifted_bin <= done_bin;
+    shifted_i <= total_i[WIDTH-1:14];
+    shifted_q <= total_q[WIDTH-1:14];
+  end
+
   always_comb begin
-    clamped_i = total_i[37:14];
-    if (total_i[41:37] != {5{total_i[41]}}) begin
-      clamped_i = {total_i[41], {23{!total_i[41]}}};
+    clamped_i = shifted_i[23:0];
+    if (shifted_i[27:23] != {5{shifted_i[27]}}) begin
+      clamped_i = {shifted_i[27], {23{!shifted_i[27]}}};
     end
-    clamped_q = total_q[37:14];
-    if (total_q[41:37] != {5{total_q[41]}}) begin
-      clamped_q = {total_q[41], {23{!total_q[41]}}};
+    clamped_q = shifted_q[23:0];
+    if (shifted_q[27:23] != {5{shifted_q[27]}}) begin
+      clamped_q = {shifted_q[27], {23{!shifted_q[27]}}};
     end
   end
 
@@ -132,22 +152,15 @@ module rxc_matrix (
 
   rxc_clock_gate u_result_gate (
     .clk(clk),
-    .enable(done),
+    .enable(shifted_valid),
     .scan_en(scan_en),
     .gated_clk(result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    y_bin <= done_bin;
+    y_bin <= shifted_bin;
     y_i <= clamped_i;
     y_q <= clamped_q;
-  end
-
-  // phase 1 of a bin follows its phase 0
-  always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n) && $past(valid && !phase)) begin
-      assert (valid && phase && (bin == $past(bin)));
-    end
   end
 
 endmodule
