@@ -180,7 +180,9 @@ module rxc_tb;
     real period_ns;
 
     // flops with an asynchronous reset see it only on an edge in simulation,
-    // so the resets fall at time 0 rather than start low
+    // and an edge at time 0 can be lost to the order of initialisation, so the
+    // resets fall 1 ps in, before any clock edge
+    #1ps;
     core_rst_n = 1'b0;
     lane_rst_n = '0;
 
