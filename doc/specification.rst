@@ -603,7 +603,8 @@ Scan
 
 Scan chains stay inside one functional clock domain. No chain ends on a
 synchronizer's first stage. Each partition has four chains: chain 0 on the
-lane clock, chains 1 to 3 on the core clock. The top has two chains of its own
+lane clock, chains 1 to 3 on the core clock. Chains of one domain differ in
+length by at most 10%. The top has two chains of its own
 on the core clock. The top's ``scan_in`` and ``scan_out`` are 18 bits: bits
 ``4n`` to ``4n+3`` belong to lane ``n``, and bits 16 and 17 to the top. Clock
 gates are integrated clock-gating cells with ``scan_en`` on the test enable.
