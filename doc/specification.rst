@@ -558,11 +558,11 @@ The limit is 320 core cycles.
    * - matrix pass, 32 bins at 2 cycles
      - 64
    * - gather read, matrix pipeline, inverse transform, integration
-     - 14
+     - 17
    * - last tone's four words through merge and FIFO
      - 10
    * - total, against 320
-     - 178
+     - 181
 
 Clocks and modes
 ----------------

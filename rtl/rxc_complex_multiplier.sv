@@ -37,8 +37,7 @@ module rxc_complex_multiplier #(
     .b({t_q, t_i}),
     .negate(2'b10),
     .extra('0),
-    .sum(tree_i_sum),
-    .carry(tree_i_carry)
+    .reduced({tree_i_carry, tree_i_sum})
   );
 
   // imaginary part d.I t.Q + d.Q t.I
@@ -52,8 +51,7 @@ module rxc_complex_multiplier #(
     .b({t_i, t_q}),
     .negate(2'b00),
     .extra('0),
-    .sum(tree_q_sum),
-    .carry(tree_q_carry)
+    .reduced({tree_q_carry, tree_q_sum})
   );
 
   always_ff @(posedge clk) begin

@@ -115,28 +115,27 @@ module rxc_fft_stage #(
     logic signed [OUT_WIDTH-1:0] line_q [HALF-3];
 
     // the feed half passes through with twiddle 0, which is exactly one
-    always_ff @(posedge data_clk) begin
-      twiddle_index <= butterfly ? 4'(cycle[3 - STAGE:0] << STAGE) : 4'd0;
-    end
+    assign twiddle_index = butterfly ? 4'(cycle[3 - STAGE:0] << STAGE) : 4'd0;
 
-    always_comb begin
+    // twiddle table, registered ahead of the product tree
+    always_ff @(posedge data_clk) begin
       case (twiddle_index)
-        4'd0: {twiddle_i, twiddle_q} = {16'sd16384, 16'sd0};
-        4'd1: {twiddle_i, twiddle_q} = {16'sd16069, -16'sd3196};
-        4'd2: {twiddle_i, twiddle_q} = {16'sd15137, -16'sd6270};
-        4'd3: {twiddle_i, twiddle_q} = {16'sd13623, -16'sd9102};
-        4'd4: {twiddle_i, twiddle_q} = {16'sd11585, -16'sd11585};
-        4'd5: {twiddle_i, twiddle_q} = {16'sd9102, -16'sd13623};
-        4'd6: {twiddle_i, twiddle_q} = {16'sd6270, -16'sd15137};
-        4'd7: {twiddle_i, twiddle_q} = {16'sd3196, -16'sd16069};
-        4'd8: {twiddle_i, twiddle_q} = {16'sd0, -16'sd16384};
-        4'd9: {twiddle_i, twiddle_q} = {-16'sd3196, -16'sd16069};
-        4'd10: {twiddle_i, twiddle_q} = {-16'sd6270, -16'sd15137};
-        4'd11: {twiddle_i, twiddle_q} = {-16'sd9102, -16'sd13623};
-        4'd12: {twiddle_i, twiddle_q} = {-16'sd11585, -16'sd11585};
-        4'd13: {twiddle_i, twiddle_q} = {-16'sd13623, -16'sd9102};
-        4'd14: {twiddle_i, twiddle_q} = {-16'sd15137, -16'sd6270};
-        default: {twiddle_i, twiddle_q} = {-16'sd16069, -16'sd3196};
+        4'd0: {twiddle_i, twiddle_q} <= {16'sd16384, 16'sd0};
+        4'd1: {twiddle_i, twiddle_q} <= {16'sd16069, -16'sd3196};
+        4'd2: {twiddle_i, twiddle_q} <= {16'sd15137, -16'sd6270};
+        4'd3: {twiddle_i, twiddle_q} <= {16'sd13623, -16'sd9102};
+        4'd4: {twiddle_i, twiddle_q} <= {16'sd11585, -16'sd11585};
+        4'd5: {twiddle_i, twiddle_q} <= {16'sd9102, -16'sd13623};
+        4'd6: {twiddle_i, twiddle_q} <= {16'sd6270, -16'sd15137};
+        4'd7: {twiddle_i, twiddle_q} <= {16'sd3196, -16'sd16069};
+        4'd8: {twiddle_i, twiddle_q} <= {16'sd0, -16'sd16384};
+        4'd9: {twiddle_i, twiddle_q} <= {-16'sd3196, -16'sd16069};
+        4'd10: {twiddle_i, twiddle_q} <= {-16'sd6270, -16'sd15137};
+        4'd11: {twiddle_i, twiddle_q} <= {-16'sd9102, -16'sd13623};
+        4'd12: {twiddle_i, twiddle_q} <= {-16'sd11585, -16'sd11585};
+        4'd13: {twiddle_i, twiddle_q} <= {-16'sd13623, -16'sd9102};
+        4'd14: {twiddle_i, twiddle_q} <= {-16'sd15137, -16'sd6270};
+        default: {twiddle_i, twiddle_q} <= {-16'sd16069, -16'sd3196};
       endcase
     end
 
@@ -233,8 +232,7 @@ module rxc_fft_stage #(
       .b(factor),
       .negate(1'b0),
       .extra('0),
-      .sum(tree_i_sum),
-      .carry(tree_i_carry)
+      .reduced({tree_i_carry, tree_i_sum})
     );
 
     rxc_product_tree #(
@@ -247,8 +245,7 @@ module rxc_fft_stage #(
       .b(factor),
       .negate(negate_q),
       .extra('0),
-      .sum(tree_q_sum),
-      .carry(tree_q_carry)
+      .reduced({tree_q_carry, tree_q_sum})
     );
 
     always_ff @(posedge data_clk) begin

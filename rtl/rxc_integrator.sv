@@ -137,18 +137,17 @@ module rxc_integrator (
     .b(multiply_weight),
     .negate(1'b0),
     .extra('0),
-    .sum(tree_sum),
-    .carry(tree_carry)
+    .reduced({tree_carry, tree_sum})
   );
 
   logic                 product_clk;
   logic [ACC_WIDTH-1:0] product_sum;
   logic [ACC_WIDTH-1:0] product_carry;
-  logic                 add_valid;
-  logic                 add_part;
-  logic                 add_first;
-  logic                 add_last;
-  logic [2:0]           add_tone;
+  logic                 product_valid;
+  logic                 product_part;
+  logic                 product_first;
+  logic                 product_last;
+  logic [2:0]           product_tone;
 
   rxc_clock_gate u_product_gate (
     .clk(clk),
@@ -160,19 +159,47 @@ module rxc_integrator (
   always_ff @(posedge product_clk) begin
     product_sum <= tree_sum;
     product_carry <= tree_carry;
-    add_part <= multiply_part;
-    add_first <= multiply_first;
-    add_last <= multiply_last;
-    add_tone <= multiply_tone;
+    product_part <= multiply_part;
+    product_first <= multiply_first;
+    product_last <= multiply_last;
+    product_tone <= multiply_tone;
+  end
+
+  // final add of the product, accumulator select
+  logic                 add_clk;
+  logic [ACC_WIDTH-1:0] add_product;
+  logic                 add_valid;
+  logic                 add_part;
+  logic                 add_take_i;
+  logic                 add_take_q;
+  logic                 add_last;
+  logic [2:0]           add_tone;
+
+  rxc_clock_gate u_add_gate (
+    .clk(clk),
+    .enable(product_valid),
+    .scan_en(scan_en),
+    .gated_clk(add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_product <= product_sum + product_carry;
+    add_part <= product_part;
+    add_take_i <= !product_part && !(product_first && pass_clear);
+    add_take_q <= product_part && !(product_first && pass_clear);
+    add_last <= product_last;
+    add_tone <= product_tone;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       multiply_valid <= 1'b0;
+      product_valid <= 1'b0;
       add_valid <= 1'b0;
     end else begin
       multiply_valid <= running;
-      add_valid <= multiply_valid;
+      product_valid <= multiply_valid;
+      add_valid <= product_valid;
     end
   end
 
@@ -184,8 +211,8 @@ module rxc_integrator (
   logic [ACC_WIDTH-1:0]      base;
   logic [ACC_WIDTH-1:0]      updated;
 
-  assign base = (add_first && pass_clear) ? '0 : (add_part ? head_q : head_i);
-  assign updated = base + product_sum + product_carry;
+  assign base = ({ACC_WIDTH{add_take_i}} & head_i) | ({ACC_WIDTH{add_take_q}} & head_q);
+  assign updated = base + add_product;
 
   logic head_clk;
   logic ring_clk;

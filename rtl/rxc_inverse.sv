@@ -16,36 +16,63 @@ module rxc_inverse (
   localparam int WIDTH = 26;
 
   logic [1:0] position;
-  logic       first;
-  logic       last;
 
   assign position = y_bin[1:0];
-  assign first = (position == 2'd0);
-  assign last = (position == 2'd3);
 
   // term of each sample: Y, j^i Y, (-1)^i Y
-  logic [2:0][WIDTH-1:0] term_i;
-  logic [2:0][WIDTH-1:0] term_q;
-  logic [2:0]            negate_i;
-  logic [2:0]            negate_q;
+  logic [2:0][23:0] term_i;
+  logic [2:0][23:0] term_q;
+  logic [2:0]       negate_i;
+  logic [2:0]       negate_q;
 
   always_comb begin
-    term_i[0] = WIDTH'(y_i);
-    term_q[0] = WIDTH'(y_q);
+    term_i[0] = y_i;
+    term_q[0] = y_q;
     negate_i[0] = 1'b0;
     negate_q[0] = 1'b0;
 
-    term_i[1] = position[0] ? WIDTH'(y_q) : WIDTH'(y_i);
-    term_q[1] = position[0] ? WIDTH'(y_i) : WIDTH'(y_q);
+    term_i[1] = position[0] ? y_q : y_i;
+    term_q[1] = position[0] ? y_i : y_q;
     negate_i[1] = (position == 2'd1) || (position == 2'd2);
     negate_q[1] = position[1];
 
-    term_i[2] = WIDTH'(y_i);
-    term_q[2] = WIDTH'(y_q);
+    term_i[2] = y_i;
+    term_q[2] = y_q;
     negate_i[2] = position[0];
     negate_q[2] = position[0];
   end
 
+  // terms registered in ones' complement, the sign's +1 enters the adder as carry
+  logic             term_clk;
+  logic             term_valid;
+  logic             term_first;
+  logic             term_last;
+  logic [2:0]       term_tone;
+  logic [2:0][23:0] addend_i;
+  logic [2:0][23:0] addend_q;
+  logic [2:0]       carry_i;
+  logic [2:0]       carry_q;
+
+  rxc_clock_gate u_term_gate (
+    .clk(clk),
+    .enable(y_valid),
+    .scan_en(scan_en),
+    .gated_clk(term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_first <= (position == 2'd0);
+    term_last <= (position == 2'd3);
+    term_tone <= y_bin[4:2];
+    for (int m = 0; m < 3; m++) begin
+      addend_i[m] <= term_i[m] ^ {24{negate_i[m]}};
+      addend_q[m] <= term_q[m] ^ {24{negate_q[m]}};
+    end
+    carry_i <= negate_i;
+    carry_q <= negate_q;
+  end
+
+  // running sums
   logic [2:0][WIDTH-1:0] total_i;
   logic [2:0][WIDTH-1:0] total_q;
   logic [2:0][WIDTH-1:0] next_i;
@@ -54,11 +81,17 @@ module rxc_inverse (
   for (genvar m = 0; m < 3; m++) begin : g_sample
     logic [WIDTH-1:0] base_i;
     logic [WIDTH-1:0] base_q;
+    logic [WIDTH:0]   sum_i;
+    logic [WIDTH:0]   sum_q;
 
-    assign base_i = first ? '0 : total_i[m];
-    assign base_q = first ? '0 : total_q[m];
-    assign next_i[m] = base_i + (term_i[m] ^ {WIDTH{negate_i[m]}}) + WIDTH'(negate_i[m]);
-    assign next_q[m] = base_q + (term_q[m] ^ {WIDTH{negate_q[m]}}) + WIDTH'(negate_q[m]);
+    assign base_i = term_first ? '0 : total_i[m];
+    assign base_q = term_first ? '0 : total_q[m];
+
+    // a set low bit on one side turns the carry bit into the adder's carry-in
+    assign sum_i = {base_i, 1'b1} + {WIDTH'(signed'(addend_i[m])), carry_i[m]};
+    assign sum_q = {base_q, 1'b1} + {WIDTH'(signed'(addend_q[m])), carry_q[m]};
+    assign next_i[m] = sum_i[WIDTH:1];
+    assign next_q[m] = sum_q[WIDTH:1];
   end
 
   logic total_clk;
@@ -66,14 +99,14 @@ module rxc_inverse (
 
   rxc_clock_gate u_total_gate (
     .clk(clk),
-    .enable(y_valid && !last),
+    .enable(term_valid && !term_last),
     .scan_en(scan_en),
     .gated_clk(total_clk)
   );
 
   rxc_clock_gate u_sample_gate (
     .clk(clk),
-    .enable(y_valid && last),
+    .enable(term_valid && term_last),
     .scan_en(scan_en),
     .gated_clk(sample_clk)
   );
@@ -84,7 +117,7 @@ module rxc_inverse (
   end
 
   always_ff @(posedge sample_clk) begin
-    tone <= y_bin[4:2];
+    tone <= term_tone;
     sample_i[0] <= next_i[0][25:2];
     sample_q[0] <= next_q[0][25:2];
     sample_i[1] <= next_i[1][25:2];
@@ -95,9 +128,11 @@ module rxc_inverse (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      term_valid <= 1'b0;
       tone_valid <= 1'b0;
     end else begin
-      tone_valid <= y_valid && last;
+      term_valid <= y_valid;
+      tone_valid <= term_valid && term_last;
     end
   end
 

@@ -3,17 +3,17 @@ module rxc_product_tree #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
   parameter int WIDTH = 32,
-  parameter int EXTRA_ROWS = 0
+  parameter int EXTRA_ROWS = 0,
+  parameter int OUT_ROWS = 2
 ) (
-  input  logic [PRODUCTS-1:0][A_WIDTH-1:0]             a,
-  input  logic [PRODUCTS-1:0][B_WIDTH-1:0]             b,
-  input  logic [PRODUCTS-1:0]                          negate,
+  input  logic [(PRODUCTS > 0 ? PRODUCTS : 1)-1:0][A_WIDTH-1:0]   a,
+  input  logic [(PRODUCTS > 0 ? PRODUCTS : 1)-1:0][B_WIDTH-1:0]   b,
+  input  logic [(PRODUCTS > 0 ? PRODUCTS : 1)-1:0]                negate,
   input  logic [(EXTRA_ROWS > 0 ? EXTRA_ROWS : 1)-1:0][WIDTH-1:0] extra,
-  output logic [WIDTH-1:0]                             sum,
-  output logic [WIDTH-1:0]                             carry
+  output logic [OUT_ROWS-1:0][WIDTH-1:0]                          reduced
 );
 
-  // radix-4 booth digits of b, rows of a, wallace reduction to two rows
+  // radix-4 booth digits of b, rows of a, wallace reduction to OUT_ROWS rows
   localparam int DIGITS = B_WIDTH / 2;
   localparam int ROWS = PRODUCTS * DIGITS + PRODUCTS + EXTRA_ROWS;
 
@@ -31,7 +31,7 @@ module rxc_product_tree #(
     int levels;
     left = rows;
     levels = 0;
-    while (left > 2) begin
+    while (left > OUT_ROWS) begin
       left = left - left / 3;
       levels++;
     end
@@ -106,7 +106,7 @@ module rxc_product_tree #(
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
     localparam int IN_ROWS = rows_after(ROWS, level);
     localparam int GROUPS = IN_ROWS / 3;
-    localparam int OUT_ROWS = IN_ROWS - GROUPS;
+    localparam int LEVEL_ROWS = IN_ROWS - GROUPS;
 
     for (genvar group = 0; group < GROUPS; group++) begin : g_group
       logic [WIDTH-1:0] x;
@@ -124,12 +124,17 @@ module rxc_product_tree #(
       assign stage[level + 1][row - GROUPS] = stage[level][row];
     end
 
-    for (genvar row = OUT_ROWS; row < ROWS; row++) begin : g_unused
+    for (genvar row = LEVEL_ROWS; row < ROWS; row++) begin : g_unused
       assign stage[level + 1][row] = '0;
     end
   end
 
-  assign sum = stage[LEVELS][0];
-  assign carry = stage[LEVELS][1];
+  for (genvar row = 0; row < OUT_ROWS; row++) begin : g_out
+    if (row < rows_after(ROWS, LEVELS)) begin : g_row
+      assign reduced[row] = stage[LEVELS][row];
+    end else begin : g_empty
+      assign reduced[row] = '0;
+    end
+  end
 
 endmodule

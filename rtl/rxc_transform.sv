@@ -62,6 +62,25 @@ module rxc_transform (
     endcase
   end
 
+  // window operands, registered ahead of the product tree
+  logic        operand_clk;
+  logic        operand_valid;
+  logic        operand_start;
+  logic [31:0] operand_sample;
+  logic [15:0] operand_weight;
+
+  rxc_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .scan_en(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_sample <= sample;
+    operand_weight <= weight;
+  end
+
   // window product, carry-save then final add
   logic [31:0] tree_i_sum;
   logic [31:0] tree_i_carry;
@@ -86,12 +105,11 @@ module rxc_transform (
     .B_WIDTH(16),
     .WIDTH(32)
   ) u_window_i (
-    .a(sample[15:0]),
-    .b(weight),
+    .a(operand_sample[15:0]),
+    .b(operand_weight),
     .negate(1'b0),
     .extra('0),
-    .sum(tree_i_sum),
-    .carry(tree_i_carry)
+    .reduced({tree_i_carry, tree_i_sum})
   );
 
   rxc_product_tree #(
@@ -100,29 +118,32 @@ module rxc_transform (
     .B_WIDTH(16),
     .WIDTH(32)
   ) u_window_q (
-    .a(sample[31:16]),
-    .b(weight),
+    .a(operand_sample[31:16]),
+    .b(operand_weight),
     .negate(1'b0),
     .extra('0),
-    .sum(tree_q_sum),
-    .carry(tree_q_carry)
+    .reduced({tree_q_carry, tree_q_sum})
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_start <= 1'b0;
       window_valid <= 1'b0;
       window_start <= 1'b0;
       windowed_start <= 1'b0;
     end else begin
-      window_valid <= sample_valid;
-      window_start <= sample_valid && (sample_index == 5'd0);
+      operand_valid <= sample_valid;
+      operand_start <= sample_valid && (sample_index == 5'd0);
+      window_valid <= operand_valid;
+      window_start <= operand_start;
       windowed_start <= window_start;
     end
   end
 
   rxc_clock_gate u_window_gate (
     .clk(clk),
-    .enable(sample_valid || window_valid),
+    .enable(operand_valid || window_valid),
     .scan_en(scan_en),
     .gated_clk(window_clk)
   );
@@ -143,9 +164,9 @@ module rxc_transform (
   end
 
   // Five radix-2 stages, the part width grows by one bit a stage. Stage s adds
-  // 16 >> s plus one cycles, so with the two window cycles and the capture of
-  // rel_valid, ct_last of a block comes exactly 70 cycles after its release at
-  // the partition port, against the 72 that the top allows.
+  // 16 >> s plus one cycles, so with the three window cycles and the capture
+  // of rel_valid, ct_last of a block comes exactly 71 cycles after its release
+  // at the partition port, against the 72 that the top allows.
   logic        start [6];
   logic        valid [6];
   logic        last [6];

@@ -37,3 +37,77 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# partition port budgets: the top's memory flop banks drive mx_* over up to
+# 190 um of wire, so those inputs get 60% of the period; the other core ports
+# meet a register at the top within 30%
+[[timing.port]]
+name = "mx_*"
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rel_valid"
+modes = ["func"]
+input_ns = [0.0, 0.2823]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "drop"
+modes = ["func"]
+input_ns = [0.0, 0.2823]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_enable"
+modes = ["func"]
+input_ns = [0.0, 0.2823]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "st_*"
+modes = ["func"]
+output_ns = [0.0, 0.2823]
+load_ff = 4.0
+
+[[timing.port]]
+name = "ct_*"
+modes = ["func"]
+output_ns = [0.0, 0.2823]
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.2823]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2823]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2823]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
