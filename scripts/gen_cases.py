@@ -21,9 +21,30 @@ MAX_EVENTS = 8
 MAX_SIMULATED_NS = 15_000
 ALL = (0, 1, 2, 3)
 
+# operation codes that the decoder consumes and ignores
+UNKNOWN_OPS = (0x00, 0x01, 0x0F, 0x11, 0x21, 0x3F, 0x41, 0x4F, 0x51, 0x60, 0x7F, 0x80, 0xA5, 0xFF)
+
+# bins whose coefficients fill the top of the 16-bit range
+TOP_RANGE_BINS = (1, 6, 13, 22, 30)
+
 # first stream line when the host loads a full coefficient set and kernel
 FIRST_LINE = 112
 GAP_LINES = 24
+
+
+def top_range(rng, coefficients, bins):
+    # every part in the top quarter of its range, so that the top booth digit
+    # of the part is +2 or -2
+    for lane in coefficients:
+        for k in bins:
+            for term in range(4):
+                parts = []
+                for _ in range(2):
+                    high = rng.choice((rng.randint(24576, 32767), 32767))
+                    low = rng.choice((rng.randint(-32768, -24577), -32768))
+                    parts.append(rng.choice((high, low)))
+                lane[k][term] = tuple(parts)
+    return coefficients
 
 
 def ppm_period(ppm):
@@ -80,6 +101,12 @@ class Case:
         words = words or stimulus.random_kernel(self.rng)
         for address in addresses:
             cycle = self.at(cycle, arith.kernel_command(address, words[address]), anchor)
+        return cycle
+
+    def filler(self, cycle, count):
+        for _ in range(count):
+            op = self.rng.choice(UNKNOWN_OPS)
+            cycle = self.at(cycle, op << 56 | self.rng.getrandbits(56))
         return cycle
 
     def setup(self, cycle=25, anchor=None):
@@ -324,15 +351,20 @@ def wrap(paragraph, width=79):
 def workload():
     case = Case("workload", 101, [FAST_FS] * 4, [1200, 4300, 7900, 10400], 1500)
     case.figures = True
-    case.setup()
+    coefficients = top_range(case.rng, stimulus.random_coefficients(case.rng), TOP_RANGE_BINS)
+    cycle = case.load_set(25, coefficients)
+    cycle = case.load_kernel(cycle)
+    case.at(cycle, arith.swap_command(0))
     case.stream(ALL, FIRST_LINE, 74)
     lengths = [5, 1, 3, 8, 2, 42, 4, 1, 2, 1]
     end = case.windows_over(0, 0, lengths)
     case.description = (
         f"All four lanes run at +100 ppm with first clock edges within 10 ns of each other. The host "
-        f"loads a coefficient set and the whole kernel and swaps the set in for block 0. One stream of "
-        f"74 blocks carries {len(lengths)} back-to-back windows over blocks 0 to {end - 1}, with lengths "
-        f"from 1 to 42 blocks, so the kernel is read over its whole depth. There is no backpressure, and "
+        f"loads a coefficient set and the whole kernel and swaps the set in for block 0. In bins "
+        f"{', '.join(str(k) for k in TOP_RANGE_BINS[:-1])} and {TOP_RANGE_BINS[-1]} both parts of every "
+        f"term of every lane lie between 1.5 and 2.0 in magnitude (24,576 to 32,767 or -24,577 to -32,768), "
+        f"the top of the 16-bit range. One stream of 74 blocks carries {len(lengths)} back-to-back "
+        f"windows over blocks 0 to {end - 1}, with lengths from 1 to 42 blocks, so the kernel is read over its whole depth. There is no backpressure, and "
         f"every window counts for the throughput and latency figures.")
     return case
 
@@ -466,19 +498,42 @@ def stop_clock():
     restart_ps = case.edge_ps(0, end + GAP_LINES)
     lane2_restart = case.line_at(2, restart_ps - 10_000)
     case.stream((2,), FIRST_LINE, 40, count=lane2_restart - GAP_LINES - FIRST_LINE)
-    case.stream((0, 1, 3), end + GAP_LINES, 16)
-    case.stream((2,), lane2_restart, 16)
+    second = end + GAP_LINES
+    end = case.stream((0, 1, 3), second, 16)
+    lane2_end = case.stream((2,), lane2_restart, 16)
     for first, length, flags in ((0, 4, 0), (5, 5, 0), (20, 6, 4), (28, 5, 4)):
         case.window(0, first, length, flags)
     for first, length in ((0, 3), (3, 5), (9, 4)):
         case.window(1, first, length)
+
+    # lane 2 stops again inside the gap after the second stream, so it is the
+    # only running lane while the others wait in start for the third
+    case.event(lockstep.CLOCK_STOP + 2, case.edge_ps(2, lane2_end + 10) + 2000, 1_200_000)
+    case.plan = None
+    case.stream((0, 1, 3), end + GAP_LINES, 10)
+    case.window(1, 13, 5, expect="aborted")
+    last = case.release(1, 15).cycle
+    case.window(2, 0, 2, 4, cycle=last + 150)
+
+    # kernel writes centred between the idle point and block 0
+    quiet = last + lockstep.QUIET_CYCLES
+    start = (quiet + case.release(2, 0).cycle) // 2 - 6
+    case.load_kernel(start, stimulus.random_kernel(case.rng), addresses=range(6))
+    case.window(2, 3, 4, 4)
     case.description = (
         "Lane 2's clock is held low for 500 ns near block 15 of the first stream while its stream is in "
         "progress. The other lanes wait for the deskew limit, drop lane 2 and go on, bit-exact with lane "
         "2's operands zero and its flag set. When the clock returns, lane 2 goes on with the words of its "
         "old stream, which the core side discards, and it rejoins at the next full restart. Its lines are "
         "shortened by the edges lost during the stop so that its new stream starts with the others. The "
-        "blocks around the stop are not covered by windows.")
+        "blocks around the stop are not covered by windows. When the second stream ends, lane 2's clock "
+        "stops again for 1.2 us inside the gap, so lane 2 stays the only running lane while the others "
+        "wait in start with their third stream. No running lane offers a block for 256 cycles, so the "
+        "group goes idle, the window over blocks 13 to 17 that is still open is aborted and counted in "
+        "the next header, and block 0 of the third stream is released to lanes 0, 1 and 3 when the "
+        "128-cycle limit runs out. Kernel words 0 to 5 are written again between the idle point and that "
+        "release. No window is open then, so the writes do not wait, and the window from block 0 of the "
+        "third stream uses the new words.")
     return case
 
 
@@ -544,6 +599,18 @@ def swap():
     case.load_kernel(after(33), fresh, addresses=range(6))
     for first, length in ((0, 3), (4, 4), (8, 4), (12, 4), (17, 3), (24, 5), (32, 4), (38, 4), (44, 8)):
         case.window(0, first, length)
+
+    # The last word of a discarded write comes just after the release of
+    # block 54, while the pass of block 53 still reads the old set. The window
+    # command behind it is as late as the command variants allow, so it
+    # misses block 55 if that word waits for the pass.
+    case.at(after(52), arith.swap_command(54))
+    split = arith.coefficient_command(9, arith.coefficient_words(spare)[9])
+    case.at(case.release(0, 54).cycle - 25, split[:4])
+    cycle = case.at(case.release(0, 54).cycle + 12, split[4])
+    latest = case.release(0, 55).cycle - max(abs(t.command_shift) for t in lockstep.VARIANTS) - 1
+    cycle = case.filler(cycle, latest - cycle)
+    case.window(0, 55, 3, cycle=cycle)
     case.description = (
         "Start-up order: the lanes are disabled and send a first stream that is ignored, the host loads a "
         "set and the kernel, sends a swap for block 0 and then one write of the next set, which is "
@@ -555,7 +622,11 @@ def swap():
         "already passed, stays pending until a swap for block 27 replaces it, and the window over blocks "
         "24 to 28 again mixes sets. Six kernel words are written while the window over blocks 32 to 35 is "
         "open. They wait for it to close, so that window uses the old kernel and the window from block 38 "
-        "the new one.")
+        "the new one. Near the end a swap for block 54 is pending when a coefficient write arrives, so the "
+        "write is discarded. Its last payload word follows just after the release of block 54, while the "
+        "matrix pass of block 53 still reads the set that has just become the shadow. A discarded write "
+        "does not wait for that pass, so a window command for block 55, sent behind it after words of "
+        "unknown operations that are consumed and ignored, arrives in time.")
     return case
 
 
@@ -588,16 +659,22 @@ def backpressure():
     for index, length in enumerate(lengths):
         case.window(0, first, length, cycle=ready + 10)
         first += length + (1 if index % 7 == 6 else 0)
+    # the last window comes when the fifo has long drained, so its header
+    # always arrives and counts every window dropped before it
+    case.window(0, first + 7, 2, cycle=ready + 10)
     case.backpressure = (200, 400, case.release(0, 0).cycle + 60)
     case.description = (
-        f"One stream of 62 blocks carries {len(lengths)} short windows, mostly back to back. All window "
+        f"One stream of 62 blocks carries {len(lengths)} short windows, mostly back to back, and a last "
+        f"window of 2 blocks that starts 7 blocks after them. All window "
         f"commands are offered at once after the setup, so the queue of four fills and cmd_ready stays low "
         f"until each window opens. res_ready is "
         f"low for 200 of every 400 core cycles. Windows meet the low phase at every point, so the stall "
         f"that a window sees ranges from a few cycles to the full 200, and a window whose first result "
         f"finds the result FIFO still holding its predecessor is dropped whole. A window is marked as "
         f"droppable unless the FIFO has room for it under every result latency from "
-        f"{lockstep.HEADER_EARLY_CYCLES} to {lockstep.HEADER_LATE_CYCLES} cycles after its last release.")
+        f"{lockstep.HEADER_EARLY_CYCLES} to {lockstep.HEADER_LATE_CYCLES} cycles after its last release. "
+        f"The last window finds the FIFO empty under every latency, so it always arrives, and its header "
+        f"counts any window dropped since the header before it.")
     return case
 
 
@@ -628,7 +705,13 @@ def rejoin():
     cut = words_for(11) + 5
     case.stream((1,), FIRST_LINE, 11, count=cut)
     case.stream((1,), FIRST_LINE + cut + 40, 1, count=end - (FIRST_LINE + cut + 40))
-    case.stream(ALL, end + GAP_LINES, 20)
+    second = end + GAP_LINES
+    case.stream(ALL, second, 20)
+
+    # lane 0 restarts alone after the shortest gap, so it leaves at the end of
+    # its stream and block 14 need not wait for the deskew limit
+    gap = second + words_for(14)
+    case.lanes[0].lines[gap:gap + lockstep.STREAM_GAP_CYCLES] = [(0, 0)] * lockstep.STREAM_GAP_CYCLES
     for first, length, flags in ((0, 4, 0), (4, 4, 0), (14, 6, 2), (22, 10, 2)):
         case.window(0, first, length, flags)
         if first == 4:
@@ -637,6 +720,9 @@ def rejoin():
             case.window(0, 26, 3, expect="overlap", cycle=case.release(0, 23).cycle + 30)
     for first, length in ((0, 5), (5, 8)):
         case.window(1, first, length)
+    # after block 14 and well before the deskew limit would have released it
+    case.window(1, 14, 2, expect="late", cycle=case.release(1, 14).cycle + 90)
+    case.window(1, 17, 2, 1)
     case.description = (
         "Lane 1's lane_valid goes low for 40 lane cycles in block 11 of the first stream, as when a PHY "
         "loses lock, and its stream then starts again alone. The deskew limit drops lane 1, and the others "
@@ -644,7 +730,12 @@ def rejoin():
         "the others run, its buffer reaches the overflow mark and it returns to discard, so it stays out "
         "until the full restart, where it rejoins. Windows avoid the blocks around the gap. A window command "
         "for block 6 arrives after that block's release and one for blocks 26 to 28 falls inside the open "
-        "window over blocks 22 to 31. Both are dropped and counted in the next header.")
+        "window over blocks 22 to 31. Both are dropped and counted in the next header. In the second "
+        "stream lane 0's stream ends after block 13 and restarts alone after the shortest gap of 16 lane "
+        "cycles. Lane 0 leaves the lockstep when the new stream start appears among the words of its next "
+        "block, so block 14 is released to the other lanes at once rather than at the deskew limit. A "
+        "window command for block 14 arrives between those two times and is dropped, and lane 0 is "
+        "flagged in the window over blocks 17 and 18.")
     return case
 
 

@@ -119,6 +119,50 @@ class DeskewTest(unittest.TestCase):
         self.assertIn("overflow in start", [e[2] for e in model.exits if e[1] == 1])
         self.assertTrue(all(1 not in r.participants for r in model.releases if r.block > 6))
 
+    def test_lane_ending_its_stream_alone_leaves_at_once(self):
+        bench = Bench()
+        bench.setup()
+        bench.stream(range(4), FIRST_LINE, 16 + 12 * 12)
+        gap = FIRST_LINE + 16 + 12 * 5
+        bench.lanes[1].lines[gap:gap + lockstep.STREAM_GAP_CYCLES] = [(0, 0)] * lockstep.STREAM_GAP_CYCLES
+        model = bench.run(3000)
+        left = [e for e in model.exits if e[1] == 1]
+        self.assertEqual(left[0][2], "end")
+        before, after = [r for r in model.releases if r.block in (5, 6)]
+        self.assertEqual(after.participants, {0, 2, 3})
+        self.assertEqual(after.cycle, left[0][0])
+        self.assertLess(after.cycle - before.cycle, lockstep.LIMIT_RUN_CYCLES)
+
+    def test_stopped_group_goes_idle_after_quiet_limit(self):
+        def make(kernel_cycle=None):
+            bench = Bench()
+            bench.setup()
+            first = 16 + 12 * 6
+            bench.stream(range(4), FIRST_LINE, first)
+            bench.stream((0, 1, 2), FIRST_LINE + first + 24, 16 + 12 * 4)
+            stop = bench.lanes[3].edge_ps(FIRST_LINE + first + 8)
+            bench.events.append(Event(lockstep.CLOCK_STOP + 3, round(stop), 1_500_000))
+            releases = bench.run(4000).releases
+            bench.at(releases[4].cycle - 60, arith.window_command(4, 5))
+            bench.at(releases[6].cycle + 60, arith.window_command(0, 1))
+            if kernel_cycle is not None:
+                bench.at(kernel_cycle, arith.kernel_command(0, 0x7FFF))
+            return bench
+
+        model = make().run(4000)
+        last = [r for r in model.releases if r.epoch == 0][-1]
+        quiet = [e for e in model.exits if e[2] == "quiet" and e[0] < last.cycle + 1000]
+        self.assertEqual([e[1] for e in quiet], [3])
+        self.assertEqual(quiet[0][0] - last.cycle, lockstep.QUIET_CYCLES)
+        start = [r for r in model.releases if r.epoch == 1][0]
+        self.assertEqual((start.block, start.participants), (0, {0, 1, 2}))
+        self.assertGreaterEqual(start.cycle - quiet[0][0], lockstep.LIMIT_FIRST_CYCLES)
+        self.assertEqual([(w.status, w.status_cycle) for w in model.windows][0], ("aborted", quiet[0][0]))
+
+        model = make(quiet[0][0] + 20).run(4000)
+        self.assertEqual(model.windows[1].status, "closed")
+        self.assertEqual(model.windows[1].kernel[0], 0x7FFF)
+
     def test_short_stream_is_refused(self):
         bench = Bench()
         bench.setup()
