@@ -90,9 +90,12 @@ First review
    * - R7
      - The locked cell counts of 56,000 and 32,000 are twice the planned size.
      - minor
-     - None. The counts are a ceiling that stops a runaway synthesis, not a
-       size target. The planned size stays at 28,000 cells a partition and
-       16,000 of the top's own.
+     - None to the limits, which are a ceiling that stops a runaway
+       synthesis. The first synthesis gave 60,037 cells a partition, most of
+       them in the matrix and transform multipliers, so the specification's
+       size is now the synthesized one (57,000 after pipelining) and the
+       planned 28,000 is recorded as a miss. The ceiling allows 1.5 times
+       56,000.
      - The cell count of the first synthesis, recorded with the runs, and the
        utilization check in CI
    * - R8

@@ -102,7 +102,9 @@ held back while it is a window command and the window queue is full (counting
 a window command taken in the cycle before), while it is the command or payload
 word of a kernel write and a window is open or the matrix pass of its last
 block has not ended, and while it is the fourth payload word of a coefficient
-write and a pending or running matrix pass reads the shadow set.
+write that goes to the shadow set and a pending or running matrix pass reads
+that set. A coefficient write that is discarded because a swap is pending is
+never held.
 
 ``cmd_ready`` is low from the first ``core_clk`` edge after ``core_rst_n``
 falls until the first edge after the reset synchronizer releases, which is the
@@ -117,7 +119,9 @@ Result stream
 ~~~~~~~~~~~~~
 
 A word is transferred in each cycle in which ``res_valid`` and ``res_ready``
-are both high. ``res_valid`` and ``res_data`` hold until the word is taken.
+are both high. ``res_valid`` rises when a word is ready, whatever the level
+of ``res_ready``, and a host may wait for ``res_valid`` before it raises
+``res_ready``. ``res_valid`` and ``res_data`` hold until the word is taken.
 A window is a header followed by 32 result words, and windows never
 interleave. ``res_valid`` is low during core reset.
 

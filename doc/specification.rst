@@ -49,8 +49,8 @@ Rates and sizes
      - 1 of 256x64
    * - longest readout window
      - 42 blocks (4.03 us)
-   * - planned size
-     - 28,000 cells a partition, 16,000 of the top's own
+   * - size
+     - 57,000 cells a partition, 16,000 of the top's own, 244,000 in all
 
 Arithmetic
 ----------

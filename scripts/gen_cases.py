@@ -65,6 +65,7 @@ class Case:
         self.windows = []
         self.events = []
         self.backpressure = None
+        self.waiting_host = False
         self.figures = False
         self.description = ""
         self.plan = None
@@ -191,7 +192,18 @@ class Case:
         scenario = self.scenario()
         self.outcome = lockstep.evaluate(scenario)
         self.check_intent()
+        if self.waiting_host:
+            self.check_half_rate()
         return self.outcome
+
+    def check_half_rate(self):
+        # a host that waits for res_valid takes a word every second cycle,
+        # and no expected window may then be dropped by the result fifo
+        if self.backpressure:
+            raise ScenarioError(f"{self.name}: a waiting host with a backpressure pattern")
+        dropped = lockstep.backpressure_flags(self.outcome.expected, (1, 2, 0))
+        if any(dropped):
+            raise ScenarioError(f"{self.name}: {sum(dropped)} windows may be dropped at half rate")
 
     def check_intent(self):
         model = self.outcome.model
@@ -237,6 +249,8 @@ def end_time_ns(case):
     if case.backpressure:
         low, period, _ = case.backpressure
         last += 2 * period + low
+    if case.waiting_host:
+        last += lockstep.WINDOW_WORDS
     return math.ceil(last * CORE_PERIOD_PS / 1000)
 
 
@@ -278,7 +292,8 @@ def write_case(case, folder):
     for e, event in enumerate(scenario.events):
         config[17 + 3 * e:20 + 3 * e] = [event.kind, event.start_ps, event.length_ps]
     config[41] = end_ns
-    config[42] = (1 if case.figures else 0) | (2 if case.backpressure else 0)
+    config[42] = (1 if case.figures else 0) | (2 if case.backpressure or case.waiting_host else 0)
+    config[42] |= 4 if case.waiting_host else 0
     config[43] = case.delay_ps
 
     files = {"cfg.hex": hex_lines(config, 8)}
@@ -324,6 +339,12 @@ def write_readme(cases, folder):
             "every event 40 core cycles earlier and later. The generator fails when any",
             "expected word differs between variants, so windows are placed away from the",
             "blocks whose lane membership depends on such timing.", "",
+            "A case can set bit 2 of word 42 of ``cfg.hex`` to play a host that waits for",
+            "res_valid. Its res_ready is low until res_valid is seen high, then high for",
+            "exactly one cycle, in which the word is taken, and low again. Such a host takes",
+            "a word every second cycle, so the case also sets bit 1 (backpressure, no",
+            "latency figure), and the generator fails if any window could then be dropped",
+            "by the result FIFO.", "",
             "Cases", "-----", ""]
     for case in cases:
         text += [f"``{case.name}``", "~" * (len(case.name) + 4), ""]
@@ -640,12 +661,14 @@ def block0_skew():
         case.window(0, first, length)
     for first, length in ((0, 2), (2, 3), (10, 8)):
         case.window(1, first, length)
+    case.waiting_host = True
     case.description = (
         "Lane 3, the early lane, runs at +100 ppm and lane 0, the late lane, at -100 ppm and starts 80 ns "
         "later, so the last word of block 0 reaches the pins of the two lanes 80.0 ns apart, and lanes 1 and 2 "
         "lie in between. Block 0 must be released to all four lanes within the 128-cycle limit. A second "
         "stream starts with the same skew, grown by the drift to about 80.5 ns. Windows start at block 0 of "
-        "both streams.")
+        "both streams. The host waits for res_valid before it raises res_ready, so it takes at most one "
+        "word every second cycle.")
     return case
 
 

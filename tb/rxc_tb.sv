@@ -97,6 +97,7 @@ module rxc_tb;
   longint bp_low;
   longint bp_period;
   longint bp_start;
+  bit waiting_host;
   int events;
   int event_kind [EVENTS];
   longint event_start [EVENTS];
@@ -133,6 +134,7 @@ module rxc_tb;
   bit hold_pending = 1'b0;
   logic [63:0] held_data = '0;
   bit cmd_taken = 1'b0;
+  bit valid_seen = 1'b0;
   int cmd_index = 0;
 
   // result checking state
@@ -201,7 +203,8 @@ module rxc_tb;
     events = int'(cfg[16]);
     end_ps = longint'(cfg[41]) * 1000;
     figures = cfg[42][0];
-    latency_figure = cfg[42][0] && !cfg[42][1] && !backpressure;
+    waiting_host = cfg[42][2];
+    latency_figure = cfg[42][0] && !cfg[42][1] && !backpressure && !waiting_host;
     data_delay_ps = longint'(cfg[43]);
     for (int n = 0; n < LANES; n++) begin
       lane_period_fs[n] = longint'(cfg[1 + n]);
@@ -218,6 +221,7 @@ module rxc_tb;
     if (events > EVENTS) fail($sformatf("%0d events, at most %0d", events, EVENTS));
     if (backpressure && (bp_period == 0 || bp_low > bp_period)) fail("bad backpressure pattern");
     if (figures && backpressure) fail("figures requested in a run with backpressure");
+    if (waiting_host && backpressure) fail("backpressure pattern given for a host that waits for res_valid");
     if (data_delay_ps < 400 || data_delay_ps > 4000) fail($sformatf("lane data delay %0d ps", data_delay_ps));
     if (end_ps == 0) fail("end time 0");
     for (int i = 17 + 3 * events; i < 64; i++)
@@ -548,11 +552,13 @@ module rxc_tb;
     if (core_rst_n !== 1'b1) begin
       cmd_taken = 1'b0;
       hold_pending = 1'b0;
+      valid_seen = 1'b0;
       return;
     end
 
     cmd_taken = cmd_valid && cmd_ready === 1'b1;
     hold_pending = res_valid === 1'b1 && !res_ready;
+    valid_seen = hold_pending;
     held_data = res_data;
     if (res_valid === 1'b1 && res_ready) take_result(res_data, edge_ps);
   endtask
@@ -566,7 +572,10 @@ module rxc_tb;
       cmd_valid = 1'b0;
       cmd_data = '0;
     end
-    res_ready = !(backpressure && cycle >= bp_start && (cycle - bp_start) % bp_period < bp_low);
+    if (waiting_host)
+      res_ready = valid_seen;
+    else
+      res_ready = !(backpressure && cycle >= bp_start && (cycle - bp_start) % bp_period < bp_low);
   endtask
 
   initial begin : core
