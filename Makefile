@@ -1,15 +1,16 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
 
-.PHONY: help ci model-test cases cases-check bench-lane bench-top mutants \
-        early-lane early-top check-floorplan check-selftest xcheck signoff views
+.PHONY: help ci ci-function ci-flow model-test cases cases-check bench-lane bench-top \
+        early-lane early-top check-lane check-selftest xcheck
 
 help:
-	@echo "make ci         what CI runs on every landing"
-	@echo "make signoff    every level from a clean checkout to GDS, then the sign-off"
-	@echo "make lane-place / top-place / lane-abstract  flow stages"
+	@echo "make ci            what CI runs on every landing"
+	@echo "make lane-place    partition through placement (lane-synth, lane-floorplan, lane-pdn first)"
+	@echo "make lane-abstract partition LEF and timing views from its placed database"
+	@echo "make top-place     top through placement, on the partition's abstract"
+	@echo "make cases         write the bench cases again from the reference model"
 
 -include flow/rxc_lane/rxc_lane.mk
 -include flow/rxc_top/rxc_top.mk
@@ -28,16 +29,37 @@ cases-check:
 
 # function
 bench-lane:
-	$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench-lane
+	$(SIGNOFF) run signoff/rxc_lane.toml -j 4 --only lock,design,bench,mutants --out build/signoff/bench-lane
 
 bench-top:
-	$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench-top
-
-mutants:
-	$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants-top
+	$(SIGNOFF) run signoff/rxc_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/bench-top
 
 # own checks
 xcheck:
 	scripts/reset_xcheck.sh
+	scripts/reset_xcheck_selftest.sh
 
-ci: model-test cases-check bench-top bench-lane xcheck
+check-selftest:
+	scripts/check_floorplan_selftest.sh
+
+check-lane: lane-place
+	scripts/check_floorplan.py rxc_lane build/flow/rxc_lane/4_place.odb
+
+# constraints and taps before routing
+early-lane: lane-place
+	$(SIGNOFF) run signoff/rxc_lane.toml -j 4 --early build/flow/rxc_lane/4_place.odb --out build/signoff/early-lane
+
+early-top:
+	$(SIGNOFF) run signoff/rxc_top.toml -j 4 --early build/flow/rxc_top/1_synth.v --out build/signoff/early-top
+
+# the top reads the lane's abstract once it exists, so it runs in a make of its own
+ci-flow:
+	$(MAKE) lane-abstract
+	$(MAKE) check-lane early-lane
+	$(MAKE) top-synth
+	$(MAKE) early-top
+
+ci-function: model-test cases-check bench-top bench-lane xcheck check-selftest
+
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow

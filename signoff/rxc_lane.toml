@@ -95,16 +95,14 @@ modes = ["func"]
 output_ns = [0.0, 0.2823]
 load_ff = 4.0
 
+# in shift every port is timed against scan_clk, which the top's registers
+# on the other side also run on
 [[timing.port]]
-name = "scan_in*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
 output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]

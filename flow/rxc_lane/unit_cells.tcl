@@ -1,0 +1,20 @@
+yosys -import
+source [file dirname [info script]]/../common/views.tcl
+
+set liberty_args {}
+foreach file [asap7_liberty_files {LVT RVT} SS] {
+  lappend liberty_args -liberty $file
+}
+set dont_use_args {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# same elaboration as the flow's netlist, mapped without flattening
+read_rtlil $::env(CANONICAL_RTLIL)
+hierarchy -check -top rxc_lane
+synth -top rxc_lane -noabc
+dfflibmap {*}$liberty_args {*}$dont_use_args
+abc -D 941 {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+tee -o $::env(UNIT_REPORT) stat -top rxc_lane {*}$liberty_args

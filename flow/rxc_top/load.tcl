@@ -1,0 +1,98 @@
+set top_flow [file dirname [file normalize [info script]]]
+foreach part {views strict_sdc scan checks reports} {
+  source $top_flow/../common/$part.tcl
+}
+
+set top_vts {LVT RVT}
+set top_memories {fakeram_32x46 fakeram7_64x256 fakeram_256x64}
+set top_build $::env(TOP_BUILD)
+
+proc load_top {odb} {
+  read_asap7_libraries $::top_vts {slow fast}
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $::env(LANE_ABSTRACT)/rxc_lane_$corner.lib
+    # the memories have one typical view, read at both corners
+    foreach memory $::top_memories {
+      read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$memory.lib
+    }
+  }
+  read_db $odb
+  set_asap7_dont_use
+  set_asap7_wire_rc
+  read_sdc_strictly $::top_flow/func.sdc
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc insts_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  set named [lsort -dictionary -index 1 [lmap inst $found {list $inst [$inst getName]}]]
+  return [lmap pair $named {lindex $pair 0}]
+}
+
+# the common stage report and the macros' places
+proc write_top_report {stage paths} {
+  set path $::top_build/$stage.rpt
+  write_stage_report $path $stage $paths
+  set file [open $path a]
+  puts $file "\nmacros: name, master, orientation, llx lly urx ury (um)"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $file [format "%-52s %-16s %3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] \
+      [[$inst getMaster] getName] [$inst getOrient] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+  close $file
+}
+
+# check_setup must be clean, apart from inputs and endpoints that the caller
+# names (patterns) because another constraint bounds them
+proc check_top_constraints_or_fail {report inputs endpoints} {
+  check_setup -verbose > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set problems {}
+  set allowed {}
+  foreach line $lines {
+    if {[regexp {^Warning: (.*)$} $line -> topic]} {
+      set allowed {}
+      if {[string match "*input ports missing set_input_delay*" $topic]} {
+        set allowed $inputs
+      } elseif {[string match "*unconstrained endpoints*" $topic]} {
+        set allowed $endpoints
+      } else {
+        lappend problems $topic
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set bounded 0
+    foreach pattern $allowed {
+      if {[string match $pattern $name]} {
+        set bounded 1
+      }
+    }
+    if {!$bounded} {
+      lappend problems "$name: $topic"
+    }
+  }
+  if {[llength $problems]} {
+    error "constraints: [llength $problems] problems, first: [lrange $problems 0 9]"
+  }
+  puts "constraints: check_setup clean, apart from [join [concat $inputs $endpoints] {, }]"
+}
