@@ -1,7 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow on committed files. WNS, TNS and hold are at
+Each row is one run of the flow. The flow's scripts were first committed in
+8fe9966; the runs before it used the working copies of those scripts, with
+the RTL of the commit given. Run lane-place-3 is the CI run on a clean
+checkout of 8fe9966. WNS, TNS and hold are at
 the slow corner (hold also at the fast corner), with the flow's 5% derate and
 the specification's uncertainties, before the clock tree (ideal clocks).
 Overflow and DRC need routing, which no run has reached yet.
@@ -45,9 +48,21 @@ Overflow and DRC need routing, which no run has reached yet.
      - 56,023
      - 8,209.8
      - ``lane-place-2.rst``
+   * - lane-place-3
+     - rxc_lane
+     - 8fe9966
+     - placement
+     - +32.5
+     - 0.0
+     - -7.4 / -9.8
+     - not routed
+     - not routed
+     - 56,238
+     - 8,271.4
+     - ``lane-place-2.rst``
    * - top-place-2
      - rxc_top
-     - 161c6c4
+     - 8fe9966
      - placement
      - -10.3
      - -49.8

@@ -49,3 +49,18 @@ net, whose buffer tree the placement stage does not build yet; no clock tree
 or routing has been run.
 
 .. image:: img/rxc_lane_place.png
+
+Repeat on a clean checkout
+--------------------------
+
+Run lane-place-3 is the same stage in the CI run on a clean checkout of
+commit 8fe9966, whose flow also sizes scan flip-flops during repair and
+buffers the scan enable before global placement::
+
+   setup slow: WNS 32.5 ps, TNS 0.0 ps
+   cell area 8271.4 um2, core 14192.2 um2, utilization 58.3%
+   cells 56238 (taps 1556 apart): flops 8606 (scan 8600), buffers 1709, inverters 7612
+   max slew violations 0, max capacitance violations 0
+
+The scan enable's slew violations are gone. The worst paths are still the
+FFT stage 0 and 1 twiddle multipliers.

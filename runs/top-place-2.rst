@@ -1,7 +1,7 @@
 rxc_top placement 2: on the placed partition's abstract
 =======================================================
 
-The top of commit 161c6c4 was synthesized with the four partitions as
+The top of commit 8fe9966 (its RTL is that of 161c6c4) was synthesized with the four partitions as
 hardened blocks, described by the LEF abstract and the slow and fast timing
 views written from run ``lane-place-2``'s placed partition, and placed on its
 designed floorplan. A first placement on a stand-in abstract, sized from the

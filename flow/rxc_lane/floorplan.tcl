@@ -49,7 +49,6 @@ set band_tracks [expr {($period_tracks + 2) / 3}]
 while {$periods * $band_tracks * 3 < $tracks} {
   incr band_tracks
 }
-set m6 [$db getTech]
 set m6 [[$db getTech] findLayer M6]
 for {set period 0} {$period < $periods} {incr period} {
   set first [expr {($period + 1) * $period_tracks - $band_tracks}]

@@ -96,4 +96,4 @@ check_macros_or_fail
 check_supplies_or_fail {VDD VSS}
 
 # congestion, from a global route that is not kept
-global_route -congestion_report_file $build/4_place_congestion.rpt -allow_congestion
+global_route -congestion_report_file $build/4_place_congestion.rpt -allow_congestion -verbose

@@ -52,6 +52,8 @@ buffer_ports
 repair_design
 set_case_analysis 0 $held
 repair_timing -setup -repair_tns 100
+# timing repair resizes buffers that the placer added, so slews are checked again
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,7 +14,8 @@ top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 top_openroad := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(top_threads)
 top_common := $(sort $(wildcard flow/common/*.tcl)) flow/rxc_top/load.tcl
-top_sdc := flow/rxc_top/func.sdc flow/rxc_top/shift.sdc
+# the stages read the func constraints only
+top_sdc := flow/rxc_top/func.sdc
 
 # one openroad stage, its log, report and picture beside its database
 top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \

@@ -1,7 +1,10 @@
 set scan_period 10000
 
 # scan clock, through the root mux u_core_clock_mux and each partition's own mux
-create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+# The partition's view times its lane side against its lane_rclk pin. In shift
+# that side runs on scan_clk through the partition's mux, so the lane clock
+# ports carry scan_clk as well.
+create_clock -name scan_clk -period $scan_period [get_ports {scan_clk lane_rclk*}]
 set_clock_uncertainty -setup 240 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

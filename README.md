@@ -30,8 +30,8 @@ figures are from commit 161c6c4, the placement figures from the runs in
 | lane sample rate, every lane at +100 ppm | at least 250 MS/s | 250.025 MS/s | bench `+test=workload` |
 | latency, last sample to last result word | at most 320 cycles | 189 cycles | bench `+test=workload` |
 | bit-exact with lanes skewed 80 ns and +/-100 ppm | every word | 12 of 12 runs pass | `make bench-top` |
-| setup, slow corner, rxc_lane | 0 ps | +41.3 ps after placement (ideal clocks) | `runs/lane-place-2.rst` |
-| setup, slow corner, rxc_top | 0 ps | -10.3 ps after placement (ideal clocks) | `runs/top-place-2.rst` |
+| setup, slow corner, rxc_lane | 0 ps | +32.5 ps after placement (ideal clocks) | run lane-place-3, `runs/lane-place-2.rst` |
+| setup, slow corner, rxc_top | 0 ps | -10.3 ps after placement (ideal clocks) | run top-place-2, `runs/top-place-2.rst` |
 | hold, both corners | 0 ps | not measured with a clock tree | |
 | core_clk insertion, skew | 600 ps, 100 ps | no clock tree yet | |
 | lane clock insertion, skew | 350 ps, 80 ps | no clock tree yet | |
@@ -51,9 +51,10 @@ figures are from commit 161c6c4, the placement figures from the runs in
 - Mutants that survive the bench: at `rxc_lane`, five (the lane side's read
   pointer decode used only for the full flag, a reset synchronizer stage, a
   transform stage's idle enable, a flush request and an integrator enable);
-  at `rxc_top`, one coefficient-write hold and one kernel-read enable that
-  the bench shows to change no output. Each needs a better test or a written
-  proof of equivalence.
+  at `rxc_top`, a kernel-read enable and an integrator enable, which by
+  reading of the RTL change no output (extra reads of the same kernel word,
+  and products into an accumulator that the next window clears). Each needs a
+  better test or a proof of equivalence. Both levels pass the mutant bars.
 - The planned partition size of 28,000 cells was missed: the first synthesis
   gave 60,037 cells, most of them in the multipliers of the matrix (two
   complex units) and of the first transform stages. The size was corrected in
@@ -62,6 +63,13 @@ figures are from commit 161c6c4, the placement figures from the runs in
 - The reset-minimum case covers the core reset alone in another run and
   lane 3's reset at minimum length only together with the others, because a
   case holds at most eight events.
+- In shift mode the top times each partition through its func-mode timing
+  view, with `scan_clk` named on the lane clock ports; a shift-mode view of
+  the partition is not written yet. OpenSTA's `check_setup` in shift on the
+  placed partition lists 11,506 unconstrained endpoints (among them flops
+  behind clock gates whose enable is held, which OpenSTA leaves untimed);
+  they have not been traced. `signoff run --early` passes both modes at both
+  levels.
 - No bench run forces an overflow of a running lane; the lockstep limits drop
   a late lane before its neighbours can overflow, and `rejoin` covers a lane
   that overflows while it waits in start.
