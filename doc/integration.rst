@@ -9,48 +9,24 @@ place, connect, time and test one top.
 Views
 -----
 
-``make views`` writes the hand-off views from the routed databases into
-``build/views/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - top
-     - partition
-   * - layout
-     - ``rxc_top.gds``
-     - ``rxc_lane.gds``
-   * - abstract
-     - ``rxc_top.lef``
-     - ``rxc_lane.lef``
-   * - timing model
-     - ``rxc_top_{slow,fast,typical}.lib``
-     - ``rxc_lane_{slow,fast,typical}.lib``
-   * - netlist
-     - ``rxc_top.v``
-     - ``rxc_lane.v``
-   * - parasitics
-     - ``rxc_top_{slow,fast}.spef``
-     - ``rxc_lane_{slow,fast}.spef``
-   * - constraints
-     - ``rxc_top_func.sdc``, ``rxc_top_shift.sdc``
-     - ``rxc_lane_func.sdc``, ``rxc_lane_shift.sdc``
+The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels)
+come from the routed databases, which do not exist yet. Until then
+``make lane-abstract`` writes the partition's LEF abstract and its timing
+models at the slow, typical and fast corners from its placed database, into
+``build/flow/rxc_lane/``. The constraints by mode are in ``flow/rxc_lane/``
+and ``flow/rxc_top/`` (``func.sdc`` and ``shift.sdc``).
 
 Each timing model is written in an OpenROAD session of its own with one
 corner loaded, from constraints without a driving cell on the clock port.
 With several corners loaded, the fast view would receive the slow corner's
 clock-to-output delay and hide hold violations at the next level.
 
-``scripts/gray_bus_report.tcl`` reports, from the routed database, every bit of
-the four lanes' Gray pointer buses: its delay from launch to capture and the
-arrival spread across the bits of each bus, against 700 ps and 150 ps.
-
 Placement
 ---------
 
-The top routes on M1 to M7 and has its supply pins on M7 straps. The chip's
-mesh continues above M7 and feeds the top at its bump grid. The lane ports of
+The top is 743 by 155 um and routes on M1 to M7. The chip's power mesh is
+planned to continue above M7 and to feed the top at a bump grid; the top's
+grid is built but its feed points are not fixed yet. The lane ports of
 lane N lie on the top's south edge under partition N, and the command,
 result, clock, reset and scan ports on its north edge.
 
@@ -58,8 +34,9 @@ Clocks
 ------
 
 ``core_clk`` comes from the chip PLL and enters at the centre of the north
-edge. Its insertion inside the top is at most 600 ps from the port, and the
-skew over the top's registers and the four partitions at most 100 ps. Each
+edge. The target for its insertion inside the top is 600 ps from the port,
+and for the skew over the top's registers and the four partitions 100 ps; no
+clock tree has been built yet. Each
 ``lane_rclkN`` comes from its PHY's clock recovery and needs no balancing
 with any other clock. ``scan_clk`` runs only in shift mode.
 
