@@ -13,6 +13,38 @@ along the south edge with 10.8 um channels. Each lane's three 32x46 memories
 stand north of it, and the two 64x256 coefficient memories and the 256x64
 kernel memory over the channel between lanes 1 and 2.
 
+First synthesis of the top's own logic, the flat netlist as placed and the
+same RTL mapped by unit without flattening:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``u_result``
+     - 7,259
+   * - ``u_corner_turn``
+     - 2,086
+   * - ``u_window``
+     - 1,275
+   * - ``u_coef_store``
+     - 1,072
+   * - ``u_command``
+     - 912
+   * - ``u_pass``
+     - 292
+   * - ``u_deskew``
+     - 279
+   * - ``u_kernel_store``
+     - 151
+   * - reset synchronizer, clock mux, own logic
+     - 10
+   * - flat netlist as placed
+     - 15,766
+
+The result FIFO of 40 64-bit words is the largest unit. The top's own size is
+within the planned 16,000 cells.
+
 From the stage report::
 
    setup slow: WNS -10.3 ps, TNS -49.8 ps
