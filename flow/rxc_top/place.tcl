@@ -49,11 +49,12 @@ estimate_parasitics -placement
 set held [get_ports {scan_en scan_mode}]
 unset_case_analysis $held
 buffer_ports
-repair_design
+# a 10% slew margin leaves room for legalization
+repair_design -slew_margin 10
 set_case_analysis 0 $held
 repair_timing -setup -repair_tns 100
 # timing repair resizes buffers that the placer added, so slews are checked again
-repair_design
+repair_design -slew_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
