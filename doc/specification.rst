@@ -528,13 +528,16 @@ assertion too. It never clears a core-clock register asynchronously, so the
 other lanes' lockstep is not disturbed. It does not clear the buffer
 pointers, which only the core reset clears on both sides. While the core side
 sees the lane in reset, it empties the buffer (read pointer equal to the
-synchronized write pointer) and counts the lane as dropped.
+synchronized write pointer) and counts the lane as dropped. A block whose
+read-out has begun is read to its end first, and the buffer is emptied after
+it even when the reset has ended in the meantime.
 
 The lane side accepts no word while it is in reset. After the reset ends, the
 lane needs 16 lane cycles with ``lane_valid`` low before a stream can start,
-so a word in the first cycle after the reset is ignored. ``cmd_ready`` and
-``res_valid`` are low from the first core clock edge after the core reset is
-asserted until its synchronizer releases.
+so a word in the first cycle after the reset is ignored. The count begins
+with the cycle that starts at the first lane clock edge after the reset ends.
+``cmd_ready`` and ``res_valid`` are low from the first core clock edge after
+the core reset is asserted until its synchronizer releases.
 A command in the first cycle in which ``cmd_ready`` is high is accepted.
 
 Latency

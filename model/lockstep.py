@@ -49,6 +49,9 @@ class Event:
     kind: int
     start_ps: int
     length_ps: int
+    # placed against the lane clock on purpose: the event variants move only
+    # its effect on the core side, because the testbench places both exactly
+    lane_exact: bool = False
 
     @property
     def lane(self):
@@ -125,7 +128,7 @@ class Word:
 
 def shifted_events(events, timing):
     shift_ps = timing.event_shift * CORE_PERIOD_PS
-    return [Event(e.kind, e.start_ps + shift_ps, e.length_ps) for e in events]
+    return [Event(e.kind, e.start_ps + shift_ps, e.length_ps, e.lane_exact) for e in events]
 
 
 def lane_edges(lane_number, lane, events, count):
@@ -147,11 +150,15 @@ def lane_reset_edges(lane_number, edges, events):
     for e in events:
         if e.kind == CORE_RESET or (LANE_RESET <= e.kind < CLOCK_STOP and e.lane == lane_number):
             intervals.append((e.start_ps * 1000, (e.start_ps + e.length_ps) * 1000))
+    # Edge k takes line k - 1 here, one edge ahead of the flops, so the line
+    # that the first edge in reset would have written is lost as well. The
+    # synchronizer holds the reset for two edges after the release, and the
+    # line taken at the second of them is the first to count.
     in_reset = [False] * len(edges)
     for start, stop in intervals:
         first = bisect.bisect_left(edges, start)
         after = bisect.bisect_left(edges, stop)
-        for k in range(first, min(after + 2, len(edges))):
+        for k in range(max(first - 1, 0), min(after + 1, len(edges))):
             in_reset[k] = True
     return in_reset
 
@@ -230,9 +237,11 @@ class CoreModel:
         self.scenario = scenario
         self.timing = timing
         self.events = shifted_events(scenario.events, timing)
+        lane_events = [original if original.lane_exact else moved
+                       for original, moved in zip(scenario.events, self.events)]
         self.lanes = []
         for n, lane in enumerate(scenario.lanes):
-            words, _ = lane_side(n, lane, self.events)
+            words, _ = lane_side(n, lane, lane_events)
             latency = timing.sync + timing.control
             visible = [core_cycle_fs(w.time_fs) + latency for w in words]
             next_start = [len(words)] * (len(words) + 1)

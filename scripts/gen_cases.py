@@ -31,6 +31,13 @@ TOP_RANGE_BINS = (1, 6, 13, 22, 30)
 FIRST_LINE = 112
 GAP_LINES = 24
 
+# lane cycles that a paced lane waits before each block, below the stream gap
+PACE_PAUSE_LINES = 5
+
+# core cycles from a release that the model plans to the lanes' take of the
+# block in the testbench
+TAKE_LATE_CYCLES = 11
+
 
 def top_range(rng, coefficients, bins):
     # every part in the top quarter of its range, so that the top booth digit
@@ -115,8 +122,8 @@ class Case:
         cycle = self.load_kernel(cycle, anchor=anchor)
         return self.at(cycle, arith.swap_command(0), anchor)
 
-    def event(self, kind, start_ps, length_ps):
-        self.events.append(Event(kind, round(start_ps), round(length_ps)))
+    def event(self, kind, start_ps, length_ps, lane_exact=False):
+        self.events.append(Event(kind, round(start_ps), round(length_ps), lane_exact))
         return len(self.events) - 1
 
     def edge_ps(self, lane, line):
@@ -235,6 +242,17 @@ class PlannedWindow:
         self.flags = flags
         self.expect = expect
         self.command = command
+
+
+def reset_in_read_out(case, lane, take_ps):
+    # A 16 ns reset from just after the take that ends just before a lane
+    # clock edge. The core side sees it end a few cycles before the 32-cycle
+    # read-out of the block does, and only if the edges fall right.
+    seen_ps = case.edge_ps(lane, case.line_at(lane, take_ps + 23_500))
+    start_ps = seen_ps - case.lanes[lane].period_fs / 1000 - 500 - 16_000
+    if not take_ps - 1000 <= start_ps <= take_ps + 1500:
+        raise ScenarioError(f"{case.name}: no edge of lane {lane} lets a 16 ns reset end inside the read-out")
+    return case.event(lockstep.LANE_RESET + lane, start_ps, 16_000)
 
 
 # case files
@@ -436,12 +454,17 @@ def lane_reset():
               (1, second + 16 + 12 * 9 + 5, 20_000), (3, second + 16 + 12 * 20 + 5, 45_000)]
     for lane, line, length in resets:
         case.event(lockstep.LANE_RESET + lane, case.edge_ps(lane, line) + 2900, length)
+
+    # released 3 ns before the edge that starts lane 0's last 15 idle cycles,
+    # one short of a stream gap
+    release_ps = case.edge_ps(0, third - lockstep.STREAM_GAP_CYCLES + 1) - 3000
+    case.event(lockstep.LANE_RESET, release_ps - 16_000, 16_000, lane_exact=True)
     for first, length, flags in ((0, 4, 0), (4, 3, 0), (12, 5, 1), (17, 2, 1), (23, 6, 5), (30, 3, 5)):
         case.window(0, first, length, flags)
     for first, length, flags in ((0, 6, 0), (12, 4, 2), (17, 2, 2), (23, 8, 10)):
         case.window(1, first, length, flags)
     for first, length in ((0, 3), (3, 5)):
-        case.window(2, first, length)
+        case.window(2, first, length, 1)
     case.description = (
         "Each lane is reset once on its own while traffic runs: lane 0 (25 ns) near block 9 and lane 2 "
         "(30 ns) near block 20 of the first stream, lane 1 (20 ns) near block 9 and lane 3 (45 ns) near "
@@ -449,7 +472,12 @@ def lane_reset():
         "cycle after the reset, so its lane side ignores the words until the next gap. The other lanes run "
         "on, and their windows are bit-exact with the reset lane's operands zero and its header flag set. "
         "All lanes rejoin at the following full restart. No window covers the two blocks next to a reset, "
-        "whose membership depends on the reset's timing against the release.")
+        "whose membership depends on the reset's timing against the release. In the gap before the third "
+        "stream lane 0 is reset again for 16 ns, released 3 ns before the lane clock edge that begins the "
+        "15th lane cycle before its first word. Counted from that edge, lane_valid is low for only 15 lane "
+        "cycles, so the third stream does not start on lane 0, and its windows have lane 0's flag set. The "
+        "event variants leave this reset in place against the lane clock and move only its effect on the "
+        "core side.")
     return case
 
 
@@ -704,9 +732,24 @@ def backpressure():
 def silent_lane():
     periods = [ppm_period(100), ppm_period(-100), ppm_period(50), ppm_period(0)]
     case = Case("silent_lane", 111, periods, [2000, 40000, 20000, 60000], 1200)
-    case.setup()
+
+    # bin 0 of the middle lanes adds all four terms in phase at the top of the
+    # coefficient range, so a full-scale constant input saturates it
+    coefficients = stimulus.random_coefficients(case.rng)
+    coefficients[1][0] = [(32767, -32768)] * 4
+    coefficients[2][0] = [(32767, 32767)] * 4
+    cycle = case.load_set(25, coefficients)
+    cycle = case.load_kernel(cycle)
+    case.at(cycle, arith.swap_command(0))
+
     end = case.stream((0, 1, 2), FIRST_LINE, 25)
-    case.stream(ALL, end + GAP_LINES, 25)
+    second = end + GAP_LINES
+    case.stream(ALL, second, 25)
+    for level, first, last in ((32767, 5, 9), (-32768, 12, 15)):
+        constant = arith.samples_word((level, level), (level, level))
+        for n in ALL:
+            lines = case.lanes[n].lines
+            lines[second + 12 * first:second + 12 * last + 16] = [(1, constant)] * (12 * (last - first) + 16)
     for first, length in ((0, 2), (2, 6), (12, 8)):
         case.window(0, first, length, 8)
     for first, length in ((0, 3), (3, 9), (14, 6)):
@@ -716,20 +759,42 @@ def silent_lane():
         "and are released without lane 3 after 128 cycles, holding about 32 words each. Later blocks follow "
         "at the release spacing until they catch up, and no lane reaches the overflow mark. Every window of "
         "the first stream has lane 3's flag set. Lane 3 then starts with the others at a full restart and "
-        "takes part in every window of the second stream.")
+        "takes part in every window of the second stream. Every lane carries a full-scale constant "
+        "(32,767 in both parts of every sample) in blocks 5 to 9 of the second stream and -32,768 in blocks "
+        "12 to 15. In bin 0 all four terms of lane 1 are (32767, -32768) and those of lane 2 are (32767, "
+        "32767), so the four products add in phase and the matrix saturates the I part of lane 1's bin and "
+        "the Q part of lane 2's to the 24-bit limits, positive in blocks 6 to 9 and negative in blocks 13 "
+        "to 15. The edge lanes have three terms and stay below the limit.")
     return case
 
 
 def rejoin():
     periods = [ppm_period(-50), ppm_period(100), ppm_period(-100), ppm_period(30)]
-    case = Case("rejoin", 112, periods, [7000, 1000, 30000, 18000], 2800)
+    case = Case("rejoin", 112, periods, [10000, 1000, 30000, 18000], 2800)
     case.setup()
     end = case.stream((0, 2, 3), FIRST_LINE, 40)
     cut = words_for(11) + 5
     case.stream((1,), FIRST_LINE, 11, count=cut)
     case.stream((1,), FIRST_LINE + cut + 40, 1, count=end - (FIRST_LINE + cut + 40))
     second = end + GAP_LINES
-    case.stream(ALL, second, 20)
+    third = case.stream(ALL, second, 20) + GAP_LINES
+
+    # Lanes 1 and 3 pause before every block after block 0, for fewer lane
+    # cycles than a stream gap, so each release waits for them but never long
+    # enough to drop them, while lanes 0 and 2 run ahead.
+    blocks = 16
+    paced = third + words_for(blocks) + PACE_PAUSE_LINES * (blocks - 1)
+    case.stream((1, 3), third, blocks)
+    for n in (1, 3):
+        words = case.lanes[n].lines[third:]
+        lines = words[:16]
+        for block in range(1, blocks):
+            lines += [(0, 0)] * PACE_PAUSE_LINES + words[16 + 12 * (block - 1):16 + 12 * block]
+        case.lanes[n].lines[third:] = lines
+    case.stream((2,), third, blocks, count=paced - third)
+    restart = case.stream((0,), third, 8) + lockstep.STREAM_GAP_CYCLES
+    case.stream((0,), restart, 1, count=paced - restart)
+    case.stream(ALL, paced + GAP_LINES, 6)
 
     # lane 0 restarts alone after the shortest gap, so it leaves at the end of
     # its stream and block 14 need not wait for the deskew limit
@@ -746,6 +811,13 @@ def rejoin():
     # after block 14 and well before the deskew limit would have released it
     case.window(1, 14, 2, expect="late", cycle=case.release(1, 14).cycle + 90)
     case.window(1, 17, 2, 1)
+    # lane 0 is reset while it reads out block 7, the last of its stream
+    reset_in_read_out(case, 0, (case.release(2, 7).cycle + TAKE_LATE_CYCLES) * lockstep.CORE_PERIOD_PS)
+    case.plan = None
+    case.window(2, 0, 5)
+    case.window(2, 9, 5, 5)
+    case.window(3, 0, 2)
+    case.window(3, 2, 3)
     case.description = (
         "Lane 1's lane_valid goes low for 40 lane cycles in block 11 of the first stream, as when a PHY "
         "loses lock, and its stream then starts again alone. The deskew limit drops lane 1, and the others "
@@ -758,7 +830,19 @@ def rejoin():
         "cycles. Lane 0 leaves the lockstep when the new stream start appears among the words of its next "
         "block, so block 14 is released to the other lanes at once rather than at the deskew limit. A "
         "window command for block 14 arrives between those two times and is dropped, and lane 0 is "
-        "flagged in the window over blocks 17 and 18.")
+        "flagged in the window over blocks 17 and 18. In a third stream lanes 1 and 3 pause for "
+        f"{PACE_PAUSE_LINES} lane cycles before every block after block 0, fewer than a stream gap, so "
+        "they stay in their stream and every block is released about 145 core cycles after the one "
+        "before, inside the deskew limit. Lanes 0 and 2 send without a pause and gain five words a block. "
+        "Lane 2's buffer reaches the overflow mark near block 7 while it runs, so lane 2 leaves the "
+        "lockstep and discards the rest of its stream. Lane 0's stream ends after block 7, and a new one "
+        "starts after the shortest gap, so that its buffer already holds about 20 words of the new stream when "
+        "block 7 is released. Lane 0 is reset for 16 ns just after it takes block 7, and the core side "
+        "sees the reset end a few cycles before the read-out of the block does. The buffer must still be "
+        "emptied after the read-out, and the new stream is ignored up to the next gap. The window over "
+        "blocks 0 to 4 has all lanes, and the one over blocks 9 to 13 has lanes 0 and 2 flagged. All lanes "
+        "start together into a fourth stream of 6 blocks, whose windows would show lane 0 early and "
+        "alone if it had kept the start of the ignored stream.")
     return case
 
 

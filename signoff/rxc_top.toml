@@ -72,3 +72,8 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[coverage.exclude]]
+module = "rxc_deskew"
+text = ["since_offer_q != 8'hff"]
+reason = "a waiting offer is released at the latest 128 cycles (rule 1) or 192 cycles (rule 2) after it began, and the timer restarts at every release, so it never reaches 255 and the hold at 255 is never taken"

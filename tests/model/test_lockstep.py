@@ -10,6 +10,9 @@ from model import rxc_model as arith  # noqa: E402
 from model import stimulus  # noqa: E402
 from model.lockstep import Command, Event, Scenario, ScenarioError, Timing  # noqa: E402
 
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
+import gen_cases  # noqa: E402
+
 FIRST_LINE = 112
 
 
@@ -307,6 +310,50 @@ class ResetTest(unittest.TestCase):
         expected = lockstep.expected_windows(model)
         self.assertEqual([(e.number, e.header >> 16 & 0xFFFF) for e in expected], [(0, 1), (0, 0)])
         self.assertEqual(model.resets, [releases[6].cycle])
+
+    def test_stream_gap_counts_from_first_edge_after_lane_reset(self):
+        lane = stimulus.LaneLines(8_000_000, 1000)
+        edge = 40
+        release = lane.edge_ps(edge) - 3000
+        reset = Event(lockstep.LANE_RESET, round(release - 16_000), 16_000)
+        for first, starts in ((edge + 15, False), (edge + 16, True)):
+            lines = [(0, 0)] * first + [(1, 5)] * 20
+            words, _ = lockstep.lane_side(0, lockstep.Lane(lane.period_fs, lane.first_edge_ps, lines), [reset])
+            self.assertEqual(bool(words), starts, first - edge)
+            if starts:
+                self.assertEqual((words[0].line, words[0].start), (first, True))
+
+    def test_lane_reset_loses_word_before_first_edge_in_reset(self):
+        lane = stimulus.LaneLines(8_000_000, 1000)
+        edge = 60
+        start = lane.edge_ps(edge) - 3000
+        reset = Event(lockstep.LANE_RESET, round(start), 16_000)
+        lines = [(0, 0)] * 30 + [(1, 7)] * 40
+        words, _ = lockstep.lane_side(0, lockstep.Lane(lane.period_fs, lane.first_edge_ps, lines), [reset])
+        self.assertEqual(words[-1].line, edge - 3)
+
+    def test_exact_event_keeps_lane_side_in_event_variants(self):
+        bench = Bench(seed=11)
+        bench.stream(range(4), FIRST_LINE, 16 + 12 * 4)
+        start = round(bench.lanes[1].edge_ps(FIRST_LINE + 30) + 2500)
+        early = [t for t in lockstep.VARIANTS if t.event_shift < 0][0]
+        lines = {}
+        for exact in (False, True):
+            bench.events = [Event(lockstep.LANE_RESET + 1, start, 16_000, exact)]
+            for timing in (Timing(), early):
+                model = lockstep.CoreModel(bench.scenario(1500), timing)
+                lines[exact, timing.name] = [w.line for w in model.lanes[1].words]
+        self.assertEqual(lines[True, "nominal"], lines[True, early.name])
+        self.assertNotEqual(lines[False, "nominal"], lines[False, early.name])
+
+
+class CaseTest(unittest.TestCase):
+    def test_reset_in_read_out_needs_a_fitting_edge(self):
+        case = gen_cases.Case("probe", 1, [8_000_000] * 4, [0] * 4)
+        gen_cases.reset_in_read_out(case, 0, 56_000)
+        self.assertEqual((case.events[0].start_ps, case.events[0].length_ps), (55_500, 16_000))
+        with self.assertRaises(ScenarioError):
+            gen_cases.reset_in_read_out(case, 0, 50_000)
 
 
 if __name__ == "__main__":
