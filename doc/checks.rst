@@ -1,11 +1,14 @@
-Ophiuchus-RXC floorplan and reset checks
-========================================
+Ophiuchus-RXC own checks
+========================
 
-Two checks of the project's own sit beside the sign-off. The floorplan check
-reads a placed database of either level and compares it with the floorplan,
-scan and routing targets of the specification. The reset check is a short
-four-state simulation of ``rxc_top`` that looks for unknown values on the
-control outputs after reset. Each prints one verdict line, exits non-zero on
+Several checks of the project's own sit beside the sign-off. The floorplan
+check reads a placed database of either level and compares it with the
+floorplan, scan and routing targets of the specification. The reset check is
+a short four-state simulation of ``rxc_top`` that looks for unknown values on
+the control outputs after reset. Four timing-side checks read the final
+layouts of both levels for what the sign-off does not judge: timing across
+the hierarchy, the clock trees of both levels together, the Gray pointer
+buses and the cell mix. Each check prints one verdict line, exits non-zero on
 failure and fails when it cannot run, for example when a file is missing or a
 setting cannot be read. Each has a self-test that runs it on bad inputs and
 requires it to fail.
@@ -237,3 +240,423 @@ pass. It then copies the RTL to ``build/checks/xcheck_selftest``, deletes the
 reset of ``res_valid`` in the result stream with ``sed``, checks that exactly
 one line was removed, and requires the check to fail with ``res_valid``
 unknown.
+
+Timing-side checks
+------------------
+
+The flat timing, clock tree and Gray bus checks read the folders that a whole
+``signoff run`` leaves for each level, ``build/signoff/rxc_lane`` and
+``build/signoff/rxc_top``. Each holds the netlist ``layout/final.v`` and the
+extracted parasitics ``parasitics/SS.spef`` and ``parasitics/FF.spef``. Each
+corner is timed in an OpenSTA session of its own, on one thread, because
+generated-clock latencies mix when several corners are loaded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - Liberty
+     - parasitics
+   * - slow
+     - the kit's SS views of LVT, RVT and SLVT cells
+     - ``SS.spef``
+   * - fast
+     - the kit's FF views
+     - ``FF.spef``
+
+The kit has one set of extraction rules, which serves both corners. The
+memories have one typical view, which is read at both corners as well. The clock
+gates' sequential Liberty is read from a copy in the check's work folder
+with the condition on the falling-only arc removed, as the sign-off does,
+because OpenSTA would otherwise let that condition disable the default arc of
+a gate that is held open. The committed constraints are read after
+``clock_tree_built`` is set, so every clock is propagated, and each query in
+them must match something. A session fails the check when
+``report_parasitic_annotation`` finds a driver that is unannotated or only
+partly annotated, and the first few are listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - use
+   * - ``--lane DIR``, ``--top DIR``
+     - the level folders, ``build/signoff/rxc_lane`` and
+       ``build/signoff/rxc_top`` by default (the Gray bus check reads the
+       partition only)
+   * - ``--corner slow|fast``
+     - one corner only, both by default (may be repeated)
+   * - ``--work DIR``
+     - session scripts, logs and Liberty copies, under
+       ``build/checks/own`` by default
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/check_flat_timing.py`` links the top's netlist with the
+partition's netlist as the module of ``u_lane0`` to ``u_lane3``, so no timing
+view takes part. The top's parasitics are read at the top and the
+partition's once for each copy with ``read_spef -path``. A SPEF whose names
+are divided by anything but ``/`` cannot be placed in the hierarchy and fails
+the session.
+
+The constraints of each mode are the top's ``func.sdc`` and ``shift.sdc``. In
+``func`` the partition's crossing exceptions are set on every copy as well:
+the sections ``buffer pointers``, ``lane reset level`` and ``buffer words`` of
+the partition's ``func.sdc`` are taken from the committed file, with its
+periods, and read under ``current_instance``. A missing section fails the
+check. ``shift`` needs none, because one scan clock reaches every flop.
+
+For each mode and corner the check prints the worst setup and hold slack,
+with endpoint, startpoint and total negative slack. OpenSTA's worst slack of
+a side includes recovery, removal and clock gating checks. Any negative slack
+fails, and so does a side with no timed path. ``--mode func|shift`` limits
+the run to one mode, and ``--sdc DIR`` reads ``func.sdc`` and ``shift.sdc``
+from another folder. A session takes about four minutes.
+
+Clock trees
+~~~~~~~~~~~
+
+``scripts/check_clock_tree.py`` loads the same flat design in ``func`` at
+both corners. A sink is a register or memory clock pin, and clock gates are
+not sinks. The latency of a sink is the late arrival of the clock edge that
+is active at the pin, with the constraints' derates. Insertion is the
+highest latency and skew is the highest less the lowest.
+
+``core_clk`` is measured from the top's port over the sinks of the top and of
+all four partitions, and the check fails when the top or a partition has
+none. Each lane clock is measured over the sinks of its own partition, from
+its arrival at the driver of the net that reaches ``u_laneN/lane_rclk`` (the
+top's port or the last buffer of the top), so the top's wire up to the pin
+counts to the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - from
+     - insertion
+     - skew
+   * - ``core_clk``
+     - port ``core_clk``
+     - at most 600 ps
+     - at most 100 ps
+   * - ``lane_rclk0`` to ``lane_rclk3``
+     - ``u_laneN/lane_rclk``
+     - at most 350 ps
+     - at most 80 ps
+
+Gray buses
+~~~~~~~~~~
+
+``scripts/check_gray_bus.py`` times the partition alone from its own netlist
+and parasitics under ``flow/rxc_lane/func.sdc``, at both corners. Each
+pointer crosses as 7 bits into the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - launched on
+     - synchronizer
+   * - write pointer
+     - ``lane_rclk``
+     - ``u_buffer_read.u_write_sync``
+   * - read pointer
+     - ``core_clk``
+     - ``u_buffer_write.u_read_sync``
+
+The delay of a bit is its arrival at the first stage's ``D`` pin less the
+arrival of the launch edge at the launching flop's clock pin, that is
+clock-to-output and wire, from the late path under the constraints' 700 ps
+bound. The spread of a bus is the highest less the lowest late arrival at
+``D`` over its bits, with the launch clock's latency included. A bit fails
+above 700 ps and a bus fails above a spread of 150 ps. The check also fails
+when a bus has other than 7 first-stage bits, when a bit has no timed path or
+when a bit is launched on the wrong clock.
+
+Cell mix
+~~~~~~~~
+
+``scripts/check_cell_mix.py`` reads the final databases,
+``build/flow/rxc_lane/6_final.odb`` and ``build/flow/rxc_top/6_final.odb``
+by default (``--lane ODB`` and ``--top ODB``), through OpenROAD. Cells are the
+standard cell instances with signal pins, leaving out taps, fillers and
+other physical cells. The threshold flavour is read from the master's name
+(``_L``, ``_R`` or ``_SL``), and a cell of another flavour fails. SLVT cells
+may be at most 25% of the cells of each level. Utilization is the cell area
+over the core area outside the macros, and it is reported with the 58% for
+which the partition was sized.
+
+Development inputs
+~~~~~~~~~~~~~~~~~~
+
+Before routing the checks can run on inputs written from the flow's
+databases. ``scripts/placed_inputs.sh DIR`` writes the netlist of each level
+and its parasitics estimated from placement into ``DIR/rxc_lane`` and
+``DIR/rxc_top``, from ``4_place.odb`` unless ``LANE_STAGE`` or ``TOP_STAGE``
+names another stage, and ``LEVELS`` can limit it to one level. Each folder
+gets a file ``DEVELOPMENT``, and a check that reads such a folder prints a
+``DEVELOPMENT`` line saying that its result is not a sign-off result. The
+estimates leave a few port nets partly annotated (the partition's and the
+top's ``scan_out``), so the timing checks fail on annotation with these
+inputs.
+
+Bad inputs
+~~~~~~~~~~
+
+``scripts/own_checks_selftest.py`` writes development inputs from the placed
+databases into ``build/checks/own/selftest/inputs`` (``--inputs DIR`` takes
+existing ones) and runs every check on them once at the slow corner, the
+flat timing in ``func`` only. It then makes one bad copy at a time and runs
+the check on it. The check must fail with the line given below, and the run
+on the unchanged inputs must not show that line, so that the failure comes
+from the change. The bit used is ``u_buffer_read.u_write_sync.stage[3]`` and
+the leaf is ``u_buffer_write.g_entry[0].stored_data[0]``. The self-test takes
+about half an hour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - check
+     - bad input
+     - expected failure
+   * - ``flat_missing_parasitics``
+     - flat timing
+     - the top's ``SS.spef`` missing
+     - inputs: missing
+   * - ``flat_net_removed``
+     - flat timing
+     - the partition's parasitics without the net into the bit's ``D``
+     - func slow: drivers unannotated
+   * - ``flat_slow_gray_bit``
+     - flat timing
+     - that net's capacitance multiplied by a million
+     - func slow: setup, at the bit's ``D`` in a partition
+   * - ``flat_unreadable_mode``
+     - flat timing
+     - constraints that name a port ``scan_mode_renamed``
+     - func slow: cannot run
+   * - ``gray_slow_bit``
+     - Gray buses
+     - as ``flat_slow_gray_bit``
+     - write pointer bit over 700 ps
+   * - ``gray_missing_bit``
+     - Gray buses
+     - the bit's flop renamed ``spare[3]`` in the netlist
+     - write pointer has 6 first-stage bits
+   * - ``clocks_moved_leaf``
+     - clock trees
+     - the leaf's clock pin behind 16 extra buffers, with lumped parasitics
+       on the new nets
+     - lane clock insertion at the leaf
+   * - ``cells_slvt_heavy``
+     - cell mix
+     - a third of the partition's cells swapped to SLVT in a copy of the
+       placed database
+     - rxc_lane: SLVT over 25%
+   * - ``cells_missing_database``
+     - cell mix
+     - no top database
+     - rxc_top: missing
+
+Make targets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+   * - ``check-flat``, ``check-clocks``, ``check-gray``, ``check-cells``
+     - one check on the sign-off runs' folders and the final databases
+   * - ``own-checks``
+     - all four, each to its end, failing if any fails
+   * - ``own-checks-placed``
+     - all four on development inputs, from ``4_place`` unless
+       ``OWN_LANE_STAGE`` or ``OWN_TOP_STAGE`` names another stage
+   * - ``own-checks-selftest``
+     - the self-test
+
+Scan shift check
+----------------
+
+``scripts/scan_shift.py`` simulates a level's final netlist in shift mode with
+Verilator and flushes a known sequence through every scan chain. From the
+flush it measures the length and polarity of each chain and compares them
+with the chains traced in the level's database. At ``rxc_top`` the
+partition's netlist is linked as the module of ``u_lane0`` to ``u_lane3``,
+so bits 0 to 15 are flushed through the partitions. The check prints a table
+of the chains, one line for each failure and ``SCAN PASS`` or ``SCAN FAIL``::
+
+   scripts/scan_shift.py rxc_lane
+   scripts/scan_shift.py rxc_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - use
+   * - ``--netlist V``
+     - the level's netlist, ``build/flow/LEVEL/6_final.v`` by default
+   * - ``--db ODB``
+     - the level's database, ``build/flow/LEVEL/6_final.odb`` by default
+   * - ``--lane-netlist V``, ``--lane-db ODB``
+     - the partition's, for ``rxc_top``, the partition's ``6_final`` files by
+       default
+   * - ``--out DIR``
+     - models, bench build, stimulus and samples, ``build/checks/scan/LEVEL``
+       by default
+
+``make scan-shift`` runs both levels one after the other.
+``make scan-shift SCAN_STAGE=4_place`` first writes netlists from the placed
+databases into ``build/checks/scan`` with ``scripts/scan_netlist.tcl`` and
+runs on those, which serves until the levels are routed. A run takes about
+two minutes at the partition and five at the top, nearly all of it in the
+Verilator build. ``make scan-shift-selftest`` runs the self-test.
+
+Models
+~~~~~~
+
+Cell models are written into the work folder at every run. Yosys reads the
+kit's typical Liberty of each threshold flavour found in the netlists
+(``read_liberty`` with the cells' functions) and writes them as Verilog. It
+does not read the clock gates' state table, so every ``ICGx*`` master gets a
+model written by the script, with the enable and test enable latched while
+the clock is low. Cells without signal pins (taps and fillers) get an empty
+module. The memories take their models from ``tb/macros``. A master with
+signal pins and no model fails the check.
+
+The C++ is compiled without optimization and Verilator's data-flow
+optimization is turned off, because both cost minutes on a model that runs
+for about a second.
+
+Testbench
+~~~~~~~~~
+
+``tb/scan/rxc_scan_tb.sv`` holds either level (``SCAN_TOP`` defined for the
+top) in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - value
+   * - ``scan_clk``
+     - 10 ns
+   * - ``scan_mode``, ``scan_en``
+     - 1
+   * - ``core_clk``
+     - ``scan_clk`` at the partition, as the top's clock mux gives it, and 0
+       at the top
+   * - lane clocks
+     - 0
+   * - resets
+     - 1 (released)
+   * - every other input
+     - 0
+
+``scan_in`` changes after the falling edge of ``scan_clk``, and ``scan_out``
+is sampled just before the rising edge, so a chain of n flip-flops repeats
+its input n samples later.
+
+Flush
+~~~~~
+
+Each chain gets 64 zeros, 64 ones and then a sequence of the 31-bit LFSR
+x^31 + x^28 + 1, seeded differently for each chain. The run lasts for the
+longest chain in the database plus 128 cycles for the two runs, 128 for the
+search window and a margin of 256 cycles or a tenth of the chain, whichever
+is more.
+
+The last 128 samples of ``scan_out`` are searched for in the chain's own
+input and in its complement. The offset of the single match is the chain's
+length in flip-flops, and the complement matching means that the chain
+inverts. Every sample from that offset to the end, the zeros and ones
+included, must then equal the delayed input. When no match is found, the
+check reports whether the output stays at one value, follows another chain's
+input or just differs.
+
+Verilator has two states, so the bench is run twice, with every register and
+undriven net starting at 0 and then at 1. A sample after the flush that
+differs between the two runs counts as unknown.
+
+Chains in the database
+~~~~~~~~~~~~~~~~~~~~~~
+
+The database is read through OpenROAD. A chain is traced from each
+``scan_in`` bit through the ``SI`` pins of ``SDFH`` flip-flops, buffers and
+inverters until it reaches a ``scan_out`` bit. A net that reaches more than
+one scan load ends the trace as broken. At the top a chain enters
+``u_laneN`` at ``scan_in[c]`` and continues from its ``scan_out[c]``, and the
+partition's chain ``c`` is added to it. The expected polarity follows from
+the number of flip-flops (each ``QN`` inverts) and inverters on the chain.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - files
+     - a netlist, database or Liberty file is missing, or OpenROAD, Yosys,
+       Verilator or the bench cannot run
+   * - database
+     - a chain does not end at its own ``scan_out`` bit, has no flip-flops,
+       or at the top a bit ``4n+c`` does not pass chain ``c`` of ``u_laneN``
+       (bits 16 and 17 pass no partition)
+   * - data
+     - ``scan_out`` does not follow ``scan_in`` after the flush, or differs
+       from it in any sample
+   * - unknown
+     - a sample after the flush differs between the two runs
+   * - length, polarity
+     - they differ from the database's
+   * - balance
+     - the level's own chains of one clock domain differ by more than 10% of
+       the longest
+
+The balance is counted over the level's own flip-flops, as in the floorplan
+check. At the top it covers chains 16 and 17, and the partitions' chains are
+judged in the partition.
+
+Bad inputs
+~~~~~~~~~~
+
+``scripts/scan_shift_selftest.sh`` writes the netlists of both levels from
+``build/flow/rxc_lane/4_place.odb`` and ``build/flow/rxc_top/4_place.odb``
+(or the databases given as its two arguments) and requires the check to pass
+on them at both levels. It then edits copies, checks that exactly the lines
+named below changed, and requires the check to fail as listed, while the
+chains that were not changed pass. The missing-file cases run on the
+unchanged partition. The self-test takes about 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - level
+     - bad input
+     - expected failure
+   * - ``cut_chain``
+     - partition
+     - the last flip-flop of chain 1 with its ``SI`` on an undriven net, and
+       ``scan_out[3]`` taken from the ``SI`` net of chain 3's last flip-flop
+       (three lines)
+     - chain 1 fails, and chain 3 has one flop fewer than the database
+   * - ``missing_netlist``
+     - partition
+     - no netlist
+     - missing netlist
+   * - ``missing_database``
+     - partition
+     - no database
+     - missing database
+   * - ``top_crossed``
+     - top
+     - ``u_lane1`` with its ``scan_out[1]`` and ``scan_out[2]`` connections
+       exchanged (two lines)
+     - ``scan_out[5]`` follows ``scan_in[6]``, or the reverse
