@@ -8,12 +8,15 @@ SIGNOFF ?= signoff
 help:
 	@echo "make ci            what CI runs on every landing"
 	@echo "make lane-place    partition through placement (lane-synth, lane-floorplan, lane-pdn first)"
-	@echo "make lane-abstract partition LEF and timing views from its placed database"
+	@echo "make lane-abstract partition LEF and timing views from its routed database"
 	@echo "make top-place     top through placement, on the partition's abstract"
+	@echo "make signoff       both levels to GDS, signoff run at each, then the own checks"
 	@echo "make cases         write the bench cases again from the reference model"
 
 -include flow/rxc_lane/rxc_lane.mk
 -include flow/rxc_top/rxc_top.mk
+-include scripts/checks.mk
+-include scripts/scan.mk
 
 # reference model and test cases
 model-test:
@@ -29,10 +32,10 @@ cases-check:
 
 # function
 bench-lane:
-	$(SIGNOFF) run signoff/rxc_lane.toml -j 4 --only lock,design,bench,mutants --out build/signoff/bench-lane
+	$(SIGNOFF) run signoff/rxc_lane.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/bench-lane
 
 bench-top:
-	$(SIGNOFF) run signoff/rxc_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/bench-top
+	$(SIGNOFF) run signoff/rxc_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/bench-top
 
 # own checks
 xcheck:
@@ -54,7 +57,7 @@ early-top:
 
 # the top reads the lane's abstract once it exists, so it runs in a make of its own
 ci-flow:
-	$(MAKE) lane-abstract
+	$(MAKE) lane-abstract-placed
 	$(MAKE) check-lane early-lane
 	$(MAKE) top-synth
 	$(MAKE) early-top
@@ -63,3 +66,23 @@ ci-function: model-test cases-check bench-top bench-lane xcheck check-selftest
 
 ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+# whole sign-off
+# Every step runs even when an earlier one fails, so that one pass shows all
+# the misses; the target fails at the end if any step did.
+SIGNOFF_JOBS ?= 8
+signoff_status := build/signoff/status.txt
+signoff_step = if $(1); then echo "pass  $(2)" >> $(signoff_status); else echo "FAIL  $(2)" >> $(signoff_status); fi
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build/signoff && rm -f $(signoff_status)
+	@$(call signoff_step,$(MAKE) lane-abstract,partition to GDS and views)
+	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane,signoff run rxc_lane)
+	@$(call signoff_step,$(MAKE) top-gds,top to GDS)
+	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top,signoff run rxc_top)
+	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
+	@$(call signoff_step,$(MAKE) scan-shift,scan shift through every chain)
+	@$(call signoff_step,$(MAKE) xcheck,four-state reset simulation)
+	@echo "make signoff:"; cat $(signoff_status)
+	@! grep -q '^FAIL' $(signoff_status)

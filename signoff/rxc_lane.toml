@@ -20,6 +20,22 @@ from = ["core_rst_n", "lane_rst_n"]
 modes = ["func"]
 reason = "outside resets, asserted at a reset synchronizer in each domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_write.write_gray", "u_buffer_read.read_gray", "u_buffer_read.read_code[6]"]
+reason = "Gray pointers of the lane buffer, each bit into a two-stage synchronizer on the other side; the top bit of a Gray code equals that of its binary count, so synthesis keeps one register, read_code[6], for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_reset.rst_n_out"]
+reason = "the lane side's reset level, which the core side reads only through a two-stage synchronizer, to empty the buffer and count the lane as dropped"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer_write.g_entry[*].stored_data", "u_buffer_write.g_entry[*].stored_flag"]
+to = ["u_buffer_read.word", "u_buffer_read.view_flags"]
+reason = "buffer words and stream-start flags, read on the core side only from entries that the synchronized write pointer shows as written, and held on the lane side until the synchronized read pointer shows them free"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

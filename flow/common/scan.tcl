@@ -203,22 +203,53 @@ proc stitch_scan_chain {in_port out_port flops} {
     [[lindex $flops $i] findITerm SI] connect $previous
   }
 
-  # the port's own net is left with its tie cell, if any, which is removed
-  set out_term [$block findBTerm $out_port]
-  set old_net [$out_term getNet]
-  $out_term disconnect
-  if {$old_net ne "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
+  # The port keeps its own net and the buffer that synthesis put on it, which
+  # now takes the last flop. Moving the port onto the flop's net instead left
+  # the buffer driving a net of the port's name, which the written netlist
+  # joins to the port, so the chain's last flop read as a constant there.
+  set last [[[lindex $flops end] findITerm QN] getNet]
+  set out_net [[$block findBTerm $out_port] getNet]
+  set driver [$out_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "scan: $out_port has no driver to take the chain's end"
+  }
+  set driver_inst [$driver getInst]
+  if {[string match TIE* [[$driver_inst getMaster] getName]]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${out_port}_buffer]
+    $buffer setLocation {*}[$driver_inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $driver disconnect
+    odb::dbInst_destroy $driver_inst
+    [$buffer findITerm Y] connect $out_net
+    set input [$buffer findITerm A]
+  } elseif {[regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+    set input [$driver_inst findITerm A]
+  } else {
+    error "scan: $out_port is driven by [$driver_inst getName], not a tie cell or a buffer"
+  }
+  set tie_net [$input getNet]
+  $input connect $last
+
+  # the tie cell goes once nothing else reads it
+  if {$tie_net ne "NULL" && $tie_net ne $out_net} {
+    set readers 0
+    set ties {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr readers
       }
     }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
+    if {$readers == 0 && [llength [$tie_net getBTerms]] == 0} {
+      foreach tie $ties {
+        if {[string match TIE* [[$tie getMaster] getName]]} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      odb::dbNet_destroy $tie_net
     }
   }
-  $out_term connect [[[lindex $flops end] findITerm QN] getNet]
 }
 
 

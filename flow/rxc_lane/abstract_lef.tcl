@@ -1,6 +1,6 @@
 # routing obstructions for the top
-# The database is not routed yet, so M1 to M5 are blocked whole and M6
-# everywhere but the bands that the partition keeps free for the top.
+# M1 to M5 are blocked whole and M6 everywhere but the bands that the
+# partition keeps free for the top, whether or not the database is routed.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
@@ -22,11 +22,11 @@ foreach band $bands {
   set bottom [lindex $band 1]
 }
 odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $bottom [$die xMax] [$die yMax]
-write_abstract_lef -bloat_factor 0 $build/rxc_lane.lef
+write_abstract_lef -bloat_factor 0 $views/rxc_lane.lef
 
 # Obstructions on implant and threshold layers (some 85,000 rectangles)
 # mean nothing to the top's router and are dropped.
-set file [open $build/rxc_lane.lef]
+set file [open $views/rxc_lane.lef]
 set text [read $file]
 close $file
 set kept {}
@@ -47,7 +47,7 @@ foreach line [split $text "\n"] {
   }
 }
 set text [join $kept "\n"]
-set file [open $build/rxc_lane.lef w]
+set file [open $views/rxc_lane.lef w]
 puts -nonewline $file $text
 close $file
 

@@ -56,10 +56,11 @@ set_output_delay {*}$outside -max [expr {0.3 * $core_period}] $core_outputs
 # Chain 0 runs on the lane clock and chains 1 to 3 on the core clock. With
 # scan_en low the chains carry no data, but their ends are still timed
 # like the other ports.
-set_input_delay -clock lane_rclk -min 0 [get_ports {scan_in[0]}]
-set_input_delay -clock lane_rclk -max [expr {0.3 * $lane_period}] [get_ports {scan_in[0]}]
-set_output_delay -clock lane_rclk -min 0 [get_ports {scan_out[0]}]
-set_output_delay -clock lane_rclk -max [expr {0.3 * $lane_period}] [get_ports {scan_out[0]}]
+set lane_outside [at_mean_arrival lane_rclk]
+set_input_delay {*}$lane_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$lane_outside -max [expr {0.3 * $lane_period}] [get_ports {scan_in[0]}]
+set_output_delay {*}$lane_outside -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$lane_outside -max [expr {0.3 * $lane_period}] [get_ports {scan_out[0]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$outside -max [expr {0.3 * $core_period}] [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3]}]

@@ -16,7 +16,8 @@ lane_stage = flow/common/run_when_changed.sh $(lane_build)/$(2).odb \
       $(lane_openroad) -gui flow/common/picture.tcl > /dev/null" \
   $(lane_build)/$(3).odb flow/rxc_lane/$(1).tcl $(lane_common) $(lane_sdc)
 
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-abstract
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-cts-views lane-grt lane-route \
+        lane-final lane-abstract lane-abstract-placed lane-eco lane-route-picture lane-gds-check-selftest
 
 lane-synth:
 	@mkdir -p $(lane_build)
@@ -41,11 +42,96 @@ lane-pdn: lane-floorplan
 lane-place: lane-pdn
 	@$(call lane_stage,place,4_place,3_pdn)
 
-lane-abstract: lane-place
+# views for the top: one openroad session a corner, from stage $(1) into folder $(2)
+lane_views = for corner in fast typical slow; do \
+     VIEW_CORNER=\$$corner VIEW_STAGE=$(1) VIEW_DIR=$(2) LANE_BUILD=$(lane_build) \
+     $(lane_openroad) -log $(2)/abstract_\$$corner.log flow/rxc_lane/abstract.tcl || exit 1; \
+   done
+lane_view_inputs := flow/rxc_lane/abstract.tcl flow/rxc_lane/abstract_lef.tcl $(lane_common) $(lane_sdc)
+
+lane-abstract-placed: lane-place
 	@flow/common/run_when_changed.sh $(lane_build)/rxc_lane.lef \
-	  "for corner in fast typical slow; do \
-	     VIEW_CORNER=\$$corner LANE_BUILD=$(lane_build) \
-	     $(lane_openroad) -log $(lane_build)/abstract_\$$corner.log flow/rxc_lane/abstract.tcl || exit 1; \
-	   done" \
-	  $(lane_build)/4_place.odb flow/rxc_lane/abstract.tcl flow/rxc_lane/abstract_lef.tcl \
-	  $(lane_common) $(lane_sdc)
+	  "$(call lane_views,4_place,$(lane_build))" \
+	  $(lane_build)/4_place.odb $(lane_view_inputs)
+
+lane-cts: lane-place
+	@flow/common/run_when_changed.sh $(lane_build)/5_cts.odb \
+	  "LANE_BUILD=$(lane_build) $(lane_openroad) -log $(lane_build)/5_1_cts.log flow/rxc_lane/cts.tcl \
+	   && LANE_BUILD=$(lane_build) $(lane_openroad) -log $(lane_build)/5_2_cts_shift.log flow/rxc_lane/cts_shift.tcl \
+	   && PICTURE_ODB=$(lane_build)/5_cts.odb PICTURE_PNG=$(CURDIR)/$(lane_build)/5_cts.png \
+	      $(lane_openroad) -gui flow/common/picture.tcl > /dev/null" \
+	  $(lane_build)/4_place.odb flow/rxc_lane/cts.tcl flow/rxc_lane/cts_shift.tcl \
+	  flow/rxc_lane/clock_report.tcl $(lane_common) $(lane_sdc)
+
+# early views for the top's clock tree, before routing
+lane-cts-views: lane-cts
+	@mkdir -p $(lane_build)/cts_views
+	@flow/common/run_when_changed.sh $(lane_build)/cts_views/READY \
+	  "rm -f $(lane_build)/cts_views/READY && $(call lane_views,5_cts,$(lane_build)/cts_views) \
+	   && touch $(lane_build)/cts_views/READY" \
+	  $(lane_build)/5_cts.odb $(lane_view_inputs)
+
+lane-grt: lane-cts
+	@$(call lane_stage,grt,5_1_grt,5_cts)
+
+lane-route: lane-grt
+	@$(call lane_stage,route,5_route,5_1_grt)
+
+lane-abstract: lane-final
+	@flow/common/run_when_changed.sh $(lane_build)/rxc_lane.lef \
+	  "$(call lane_views,6_final,$(lane_build))" \
+	  $(lane_build)/6_final.odb $(lane_build)/6_final.spef $(lane_view_inputs)
+
+lane_platform := $(FLOW_HOME)/platforms/asap7
+lane_lefs := $(lane_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(lane_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+lane_gds_cells := $(foreach vt,L R SL,$(lane_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The final stage takes the routed database, or the ECO's with
+# LANE_ROUTED=5_eco.
+LANE_ROUTED ?= 5_route
+
+lane-final: lane-route
+	@flow/common/run_when_changed.sh $(lane_build)/6_final.odb \
+	  "LANE_ROUTED=$(LANE_ROUTED) LANE_BUILD=$(lane_build) $(lane_openroad) -log $(lane_build)/6_final.log flow/rxc_lane/final.tcl \
+	   && LANE_BUILD=$(lane_build) $(lane_openroad) -log $(lane_build)/6_final_shift.log flow/rxc_lane/final_shift.tcl \
+	   && PICTURE_ODB=$(lane_build)/6_final.odb PICTURE_PNG=$(CURDIR)/$(lane_build)/6_final.png \
+	      $(lane_openroad) -gui flow/common/picture.tcl > /dev/null" \
+	  $(lane_build)/$(LANE_ROUTED).odb flow/rxc_lane/final.tcl flow/rxc_lane/final_shift.tcl \
+	  flow/rxc_lane/clock_report.tcl $(lane_common) $(lane_sdc)
+	@flow/common/run_when_changed.sh $(lane_build)/6_final.gds \
+	  "$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(lane_platform)/KLayout/asap7.lyt \
+	     --output $(lane_build)/klayout.lyt --lef-files $(lane_lefs) --reference-dir $(lane_build) \
+	   && klayout -zz -rd design_name=rxc_lane -rd in_def=$(lane_build)/6_final.def \
+	      -rd in_files='$(lane_gds_cells)' -rd seal_file= -rd layer_map= \
+	      -rd tech_file=$(lane_build)/klayout.lyt -rd out_file=$(lane_build)/6_final.gds \
+	      -r $(FLOW_HOME)/util/def2stream.py > $(lane_build)/6_final_gds.log 2>&1 \
+	   && klayout -zz -rd gds=$(lane_build)/6_final.gds -rd top=rxc_lane \
+	      -r flow/rxc_lane/check_gds.py >> $(lane_build)/6_final_gds.log 2>&1" \
+	  $(lane_build)/6_final.def flow/rxc_lane/check_gds.py
+
+# the GDS check must fail on a layout without signal vias (a kit cell)
+lane-gds-check-selftest:
+	@if klayout -zz -rd gds=$(lane_platform)/gds/asap7sc7p5t_28_R_220121a.gds -rd top=INVx1_ASAP7_75t_R \
+	     -r flow/rxc_lane/check_gds.py > $(lane_build)/gds_check_selftest.log 2>&1; then \
+	   echo "check_gds.py passed a cell without signal vias"; exit 1; \
+	 fi
+	@grep -q "check_gds: no VIA12 under INVx1_ASAP7_75t_R" $(lane_build)/gds_check_selftest.log
+	@echo "check_gds.py fails on a layout without signal vias, as it must"
+
+# One ECO round on the routed database in mode ECO_MODE (func or shift),
+# on the parasitics of a whole sign-off run of the final database.
+ECO_MODE ?= shift
+lane_eco_parasitics := build/signoff/rxc_lane/parasitics
+
+lane-eco: lane-route
+	@flow/common/run_when_changed.sh $(lane_build)/5_eco.odb \
+	  "ECO_MODE=$(ECO_MODE) ECO_PARASITICS=$(lane_eco_parasitics) LANE_BUILD=$(lane_build) \
+	   $(lane_openroad) -log $(lane_build)/5_eco.log flow/rxc_lane/eco.tcl" \
+	  $(lane_build)/5_route.odb $(lane_eco_parasitics)/SS.spef $(lane_eco_parasitics)/FF.spef \
+	  flow/rxc_lane/eco.tcl $(lane_common) $(lane_sdc)
+
+# the routed layout for the run records
+lane-route-picture: lane-route
+	klayout -zz -rd source=$(lane_build)/5_route.png -rd target=runs/img/rxc_lane_route.png -rd width=800 \
+	  -r flow/rxc_lane/scale_picture.py

@@ -18,6 +18,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets released while the chains shift, so their
+# release is not timed against scan_clk here; func times it.
+set_case_analysis 1 [get_ports {core_rst_n lane_rst_n}]
+
 # drivers and loads
 if {![info exists ::timing_views_without_drivers]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -101,7 +101,7 @@ set north_band 10.8
 set halo 1.08
 # memory pins face a channel of logic, wide enough for the read registers and
 # the hold buffers on their inputs
-set ct_pin_channel 6.48
+set ct_pin_channel 10.8
 set coef_pin_channel 12.96
 set kernel_pin_channel 6.48
 
@@ -119,10 +119,13 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # partitions in a row along the south edge
+# Each partition's x is a multiple of 0.432 um, a whole number of sites and
+# of M5 tracks, so that its pins stay on the top's tracks.
 set lane_y [snap [expr {$core_y + $strip}] $row_height]
+set lane_step 0.432
 set lane_x {}
 foreach lane $lanes {
-  set x [snap [expr {$core_x + $channel + [llength $lane_x] * ($lane_width + $channel)}] $site_width]
+  set x [snap [expr {$core_x + $channel + [llength $lane_x] * ($lane_width + $channel)}] $lane_step]
   lappend lane_x $x
   place_macro_at $lane $x $lane_y R0
 }

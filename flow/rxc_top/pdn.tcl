@@ -30,8 +30,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_pitch / 4 -
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen's default V6 and V8 arrays are closer than the deck's cut spacing
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+# pdngen's default V6 and V8 arrays are closer than the deck's cut spacing,
+# and V6 cuts 78 nm apart still break its 45 nm spacing
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -43,12 +44,12 @@ add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 
 add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid memories -layers {M7 M8}
 
 # partitions: the mesh's M7 lands on their M6 supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rxc_lane
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The partitions' M6 bands are kept for the top's buses, so the logic's
 # straps stay off the partitions while the grid is built.

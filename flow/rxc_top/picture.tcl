@@ -9,7 +9,14 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Misc/Instances/Names" visible true
+# a routed layout shows its signal wires, without instance names
+if {[info exists ::env(PICTURE_ROUTING)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+} else {
+  gui::set_display_controls "Misc/Instances/Names" visible true
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 

@@ -2,8 +2,9 @@ top_build := build/flow/rxc_top
 top_threads := 4
 top_orfs_results := $(top_build)/orfs/results/asap7/rxc_top/base
 
-# the lane flow's abstract once it exists, the stand-in until then
-top_lane_abstract := $(if $(wildcard build/flow/rxc_lane/rxc_lane.lef),build/flow/rxc_lane,$(top_build)/standin)
+# the lane flow's abstract once it exists, the stand-in until then; another
+# folder of views (TOP_LANE_VIEWS=build/flow/rxc_lane/cts_views) can be named
+top_lane_abstract := $(or $(TOP_LANE_VIEWS),$(if $(wildcard build/flow/rxc_lane/rxc_lane.lef),build/flow/rxc_lane,$(top_build)/standin))
 top_lane_views := $(addprefix $(top_lane_abstract)/,rxc_lane.lef rxc_lane_slow.lib rxc_lane_fast.lib)
 
 top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -23,9 +24,9 @@ top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \
    $(top_openroad) -log $(top_build)/$(2).log flow/rxc_top/$(1).tcl \
    && PICTURE_ODB=$(top_build)/$(2).odb PICTURE_PNG=$(CURDIR)/$(top_build)/$(2).png \
    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
-  $(top_build)/$(3).odb flow/rxc_top/$(1).tcl $(top_common) $(top_sdc) $(top_lane_views)
+  $(top_build)/$(3).odb flow/rxc_top/$(1).tcl $(top_common) $(top_sdc) $(top_lane_views) $(4)
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-gds
 
 top-standin:
 	@flow/common/run_when_changed.sh $(top_build)/standin/rxc_lane.lef \
@@ -56,3 +57,45 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	@$(call top_stage,place,4_place,3_pdn)
+
+top-cts: top-place
+	@$(call top_stage,cts,5_cts,4_place,flow/rxc_top/clocks.tcl)
+
+top-route: top-cts
+	@$(call top_stage,route,5_route,5_cts,flow/rxc_top/clocks.tcl)
+
+# final layout with its reports in both modes
+top-final: top-route
+	@flow/common/run_when_changed.sh $(top_build)/6_final.odb \
+	  "TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+	   $(top_openroad) -log $(top_build)/6_final.log flow/rxc_top/final.tcl \
+	   && TOP_MODE=shift TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+	   $(top_openroad) -log $(top_build)/6_final_shift.log flow/rxc_top/mode_report.tcl \
+	   && PICTURE_ODB=$(top_build)/6_final.odb PICTURE_PNG=$(CURDIR)/$(top_build)/6_final.png PICTURE_ROUTING=1 \
+	   QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
+	  $(top_build)/5_route.odb flow/rxc_top/final.tcl flow/rxc_top/mode_report.tcl flow/rxc_top/clocks.tcl \
+	  $(top_common) flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_lane_views)
+
+# GDS of the final layout with the partition's and the cells' layouts merged
+# in; the kit's fakeram macros have a LEF only, so their cells stay empty
+top_platform := $(FLOW_HOME)/platforms/asap7
+top_lane_gds := build/flow/rxc_lane/6_final.gds
+top_lefs := $(top_platform)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R,$(top_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,fakeram_32x46 fakeram7_64x256 fakeram_256x64,$(top_platform)/lef/$(memory).lef) \
+  $(top_lane_abstract)/rxc_lane.lef
+top_gds := $(foreach vt,L R,$(top_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(top_lane_gds)
+
+top-gds: top-final
+	@flow/common/run_when_changed.sh $(top_build)/6_final.gds \
+	  "python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(top_platform)/KLayout/asap7.lyt \
+	     --output $(top_build)/klayout.lyt --reference-dir $(top_build) --lef-files $(top_lefs) \
+	   && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=rxc_top \
+	      -rd in_def=$(top_build)/6_final.def -rd in_files='$(top_gds)' -rd seal_file= \
+	      -rd out_file=$(top_build)/6_final.gds -rd tech_file=$(top_build)/klayout.lyt -rd layer_map= \
+	      -r $(FLOW_HOME)/util/def2stream.py > $(top_build)/6_final_gds.log 2>&1" \
+	  $(top_build)/6_final.odb $(top_lefs) $(top_gds)
+
+.PHONY: top-clock-selftest
+top-clock-selftest:
+	SELFTEST_DIR=$(top_build)/clock_selftest tclsh flow/rxc_top/clocks_selftest.tcl

@@ -1,0 +1,353 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clocks.tcl
+load_top $top_build/4_place.odb
+
+set block [ord::get_db_block]
+set tree_buffer BUFx12f_ASAP7_75t_L
+set stub_buffer BUFx4_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set longest_segment [um 100]
+estimate_parasitics -placement
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc add_clock_buffer {name master x y input} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  set output [add_clock_net clknet_$name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# moves the sinks to the output of a new buffer beside them
+proc buffer_sinks {name master x y input sinks} {
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  set output [add_clock_buffer $name $master $x $y $input]
+  foreach iterm $sinks {
+    $iterm connect $output
+  }
+  return $output
+}
+
+# A binary tree of buffers along y, over [low, high] in x, with a repeater
+# halfway wherever a branch would be longer than the longest segment.
+# Returns the nets of its taps, west to east.
+proc build_spine {name input low high y levels} {
+  set middle [expr {($low + $high) / 2}]
+  set output [add_clock_buffer $name $::tree_buffer $middle $y $input]
+  if {$levels == 0} {
+    return [list $output]
+  }
+  set taps {}
+  foreach side {0 1} {
+    set child_low [expr {$side ? $middle : $low}]
+    set child_high [expr {$side ? $high : $middle}]
+    set child [expr {($child_low + $child_high) / 2}]
+    set branch $output
+    if {abs($child - $middle) > $::longest_segment} {
+      set branch [add_clock_buffer ${name}_${side}r $::tree_buffer [expr {($child + $middle) / 2}] $y $output]
+    }
+    lappend taps {*}[build_spine ${name}_$side $branch $child_low $child_high $y [expr {$levels - 1}]]
+  }
+  return $taps
+}
+
+# sinks kept off the tree builder
+# The tree builder would put the memories and partitions on one macro tree
+# and clock them well before the registers, so their clock pins are taken
+# off the root net here and fed by branches of their own below.
+set mux [$block findInst u_core_clock_mux.u_mux]
+set mux_net [[$mux findITerm Y] getNet]
+set lanes [insts_of rxc_lane]
+set memories [concat {*}[lmap master $top_memories {insts_of $master}]]
+set lane_pins [lmap lane $lanes {$lane findITerm core_clk}]
+set memory_pins [lmap memory $memories {$memory findITerm clk}]
+foreach iterm [concat $lane_pins $memory_pins] {
+  $iterm disconnect
+}
+set lane_clock_pins {}
+foreach lane $lanes {
+  set pin [$lane findITerm lane_rclk]
+  lappend lane_clock_pins $pin [$pin getNet]
+  $pin disconnect
+}
+
+# root buffer beside the mux
+set sinks {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+lassign [$mux getLocation] mux_x mux_y
+set root [buffer_sinks clk_root $tree_buffer $mux_x $mux_y $mux_net $sinks]
+
+# register spine
+# Eight taps a sixteenth of the core's width from its ends and an eighth
+# apart, at mid height of the band north of the partitions, where nearly
+# all of the top's registers are.
+set core [$block getCoreArea]
+set band_low [lindex [pin_centre [lindex $lane_pins 0]] 1]
+set spine_y [expr {($band_low + [$core yMax]) / 2}]
+set taps [build_spine clk_spine $root [$core xMin] [$core xMax] $spine_y 3]
+set tap_width [expr {double([$core dx]) / [llength $taps]}]
+foreach iterm $sinks {
+  lassign [pin_centre $iterm] x y
+  set index [expr {min([llength $taps] - 1, max(0, int(($x - [$core xMin]) / $tap_width)))}]
+  $iterm disconnect
+  $iterm connect [lindex $taps $index]
+}
+
+# subtrees under the taps and every clock gate
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join [concat [lmap net $taps {$net getName}] $gated]] \
+  -buf_list [list $stub_buffer BUFx8_ASAP7_75t_L $tree_buffer] -root_buf $tree_buffer \
+  -sink_clustering_enable -repair_clock_nets
+foreach {iterm net} $lane_clock_pins {
+  $iterm connect $net
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# memories: each beside the last register stage nearest to it, as its sibling
+proc drives_flops {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+      && [[$output getNet] getSigType] eq "CLOCK" && [drives_flops [$output getNet]]} {
+    lappend leaves $inst
+  }
+}
+puts "clock: [llength $leaves] leaf buffers on the register tree"
+foreach memory $memories pin $memory_pins {
+  lassign [pin_centre $pin] x y
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set output [add_clock_buffer clk_[$memory getName] [[$nearest getMaster] getName] $x $y \
+    [[$nearest findITerm A] getNet]]
+  $pin connect $output
+}
+
+# partition trunk
+# An H-tree along the strip north of the partitions: its root in the middle,
+# a repeater halfway to each pair, a buffer between the pair and a leaf at
+# each partition's pin.
+set lane_x [lmap pin $lane_pins {lindex [pin_centre $pin] 0}]
+set trunk_y [expr {$band_low + [um 1.5]}]
+set trunk [add_clock_buffer clk_lanes $tree_buffer [expr {([lindex $lane_x 1] + [lindex $lane_x 2]) / 2}] \
+  $trunk_y $root]
+foreach side {west east} pair {{0 1} {2 3}} {
+  lassign $pair first second
+  set pair_x [expr {([lindex $lane_x $first] + [lindex $lane_x $second]) / 2}]
+  set repeated [add_clock_buffer clk_lanes_${side}r $tree_buffer \
+    [expr {($pair_x + [lindex $lane_x 1] / 2 + [lindex $lane_x 2] / 2) / 2}] $trunk_y $trunk]
+  set branch [add_clock_buffer clk_lanes_$side $tree_buffer $pair_x $trunk_y $repeated]
+  foreach index $pair {
+    set pin [lindex $lane_pins $index]
+    set leaf [add_clock_buffer clk_[[$pin getInst] getName] $stub_buffer [lindex $lane_x $index] $trunk_y $branch]
+    $pin connect $leaf
+  }
+}
+estimate_parasitics -placement
+
+# balance
+# The tree builder leaves the taps and the gated branches unbalanced, so
+# every last stage that is early is delayed by a chain of small buffers
+# ahead of its clock input, first at the taps and then at the leaves.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "clock: [$inst getName] has no clock input"
+}
+
+# driver of each sink's clock net, with the sinks' arrivals
+proc clock_groups {arrivals} {
+  set groups [dict create]
+  foreach pair $arrivals {
+    lassign $pair name arrival
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    set driver [[[[$inst findITerm [file tail $name]] getNet] getFirstOutput] getInst]
+    dict lappend groups $driver $arrival
+  }
+  return $groups
+}
+
+# a last stage and the clock stages above it, up to the one under the spine
+proc clock_chain {inst} {
+  set chain [list $inst]
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set driver [[[[clock_input $inst] getNet] getFirstOutput] getInst]
+    if {[string match clk_spine* [$driver getName]] || [$driver getName] eq "clk_root"} {
+      return $chain
+    }
+    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      error "clock: [$driver getName] ([[$driver getMaster] getName]) stands in the register tree"
+    }
+    lappend chain $driver
+    set inst $driver
+  }
+  error "clock: no spine above [$inst getName]"
+}
+
+proc group_means {} {
+  set means [dict create]
+  dict for {driver values} [clock_groups [sink_arrivals slow]] {
+    dict set means $driver [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+set delay_count 0
+proc delay_clock_input {inst count} {
+  set iterm [clock_input $inst]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [add_clock_buffer clk_delay_$::delay_count $::delay_buffer $x $y $net]
+    incr ::delay_count
+  }
+}
+
+proc sink_arrivals {corner} {
+  set arrivals [core_clock_arrivals $corner]
+  return [concat [dict get $arrivals flop] [dict get $arrivals memory]]
+}
+
+# The top's registers are brought into a window below its latest last
+# stage, and the partitions' registers are centred on that window by a
+# delay ahead of their trunk.
+set step 14.0
+set window 45.0
+set means [group_means]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set lane_insertion [lane_insertion_ps slow]
+set lane_arrival [mean_of [dict get [core_clock_arrivals slow] lane]]
+set wanted [expr {$latest - $window / 2 - ([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2}]
+set count [expr {int(round(($wanted - $lane_arrival) / $step))}]
+if {$count > 0} {
+  delay_clock_input [$block findInst clk_lanes] $count
+  estimate_parasitics -placement
+}
+puts "clock: latest last stage [format %.1f $latest] ps, $count delay buffers ahead of the partitions at the slow corner"
+
+# A stage is delayed by what the latest last stage below it allows, and only
+# where no stage above it is delayed in the same pass.
+set target [expr {$latest - $window}]
+foreach stages {30 3 2 1 0 0 0} {
+  set chains [dict create]
+  set later [dict create]
+  dict for {driver mean} [group_means] {
+    set chain [clock_chain $driver]
+    dict set chains $driver $chain
+    foreach stage $chain {
+      if {![dict exists $later $stage] || $mean > [dict get $later $stage]} {
+        dict set later $stage $mean
+      }
+    }
+  }
+  set delays [dict create]
+  dict for {driver chain} $chains {
+    set stage [lindex $chain [expr {min($stages, [llength $chain] - 1)}]]
+    set count [expr {int(round(($target - [dict get $later $stage]) / $step))}]
+    if {$count > 0} {
+      dict set delays $stage $count
+    }
+  }
+  set added 0
+  set delayed [dict create]
+  dict for {driver chain} $chains {
+    foreach stage [lreverse $chain] {
+      if {[dict exists $delayed $stage]} {
+        break
+      }
+      if {[dict exists $delays $stage]} {
+        delay_clock_input $stage [dict get $delays $stage]
+        incr added [dict get $delays $stage]
+        dict set delayed $stage 1
+        break
+      }
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: $added delay buffers at most $stages stages above the last, target [format %.1f $target] ps at the slow corner"
+}
+
+detailed_placement
+estimate_parasitics -placement
+set report $top_build/5_cts.rpt
+close [open $report w]
+write_clock_report $report "clock tree, before repair"
+write_timing_report $report "func, before repair (the tree's latencies, ideal port budgets)" 10
+
+# repair with the tree's latencies and the port budgets that follow them
+set ::clock_tree_built 1
+read_sdc_strictly $top_flow/func.sdc
+estimate_parasitics -placement
+# the case on scan_en and scan_mode is lifted so that their nets are repaired
+set held [get_ports {scan_en scan_mode}]
+unset_case_analysis $held
+repair_design -slew_margin 10
+set_case_analysis 0 $held
+repair_timing -setup -repair_tns 100
+# Hold is repaired at both corners with a margin. The memories' hold need of
+# 50 ps is in their views.
+repair_timing -hold -hold_margin 10
+
+# The scan flops' SI checks carry no case condition, so the hold repair above
+# covers the chains' shift paths as well, on the same tree below the mux.
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros_or_fail
+global_connect
+check_supplies_or_fail {VDD VSS}
+
+write_db $top_build/5_cts.odb
+estimate_parasitics -placement
+write_clock_report $report "clock tree, after repair"
+write_timing_report $report "func, after repair"
+report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack \
+  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack \
+  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report

@@ -1,0 +1,34 @@
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clocks.tcl
+set ::clock_tree_built 1
+load_top $top_build/5_route.odb
+
+# fill
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+check_supplies_or_fail {VDD VSS}
+check_macros_or_fail
+
+# The router's patches are lost in extraction, so the layout is written first.
+write_db $top_build/6_final.odb
+write_def $top_build/6_final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} \
+  $top_build/6_final.v
+
+# extraction, one rule set for every corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $top_build/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_build/6_final.spef
+}
+
+set report $top_build/6_final.rpt
+close [open $report w]
+write_clock_report $report "func: clock tree"
+write_timing_report $report "func: timing, extracted"
+report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack \
+  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack \
+  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
