@@ -9,12 +9,14 @@ place, connect, time and test one top.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC of both levels)
-come from the routed databases, which do not exist yet. Until then
-``make lane-abstract`` writes the partition's LEF abstract and its timing
-models at the slow, typical and fast corners from its placed database, into
-``build/flow/rxc_lane/``. The constraints by mode are in ``flow/rxc_lane/``
-and ``flow/rxc_top/`` (``func.sdc`` and ``shift.sdc``).
+The hand-off views of the partition come from its routed and filled
+database: ``make lane-abstract`` writes the LEF abstract and the timing models
+at the slow, typical and fast corners into ``build/flow/rxc_lane/``, beside
+the GDS (``6_final.gds``), the netlist (``6_final.v``) and the SPEF. The
+top's GDS merges the partition's. The constraints by mode are in
+``flow/rxc_lane/`` and ``flow/rxc_top/`` (``func.sdc`` and ``shift.sdc``).
+``make lane-abstract-placed`` writes the views from the placed database
+instead, which is what CI uses.
 
 Each timing model is written in an OpenROAD session of its own with one
 corner loaded, from constraints without a driving cell on the clock port.
@@ -34,10 +36,12 @@ Clocks
 ------
 
 ``core_clk`` comes from the chip PLL and enters at the centre of the north
-edge. The target for its insertion inside the top is 600 ps from the port,
-and for the skew over the top's registers and the four partitions 100 ps; no
-clock tree has been built yet. Each
-``lane_rclkN`` comes from its PHY's clock recovery and needs no balancing
+edge. Its insertion inside the top must stay within 600 ps from the port, and
+the skew over the top's registers and the four partitions within 100 ps. The
+top's tree feeds the partitions' ``core_clk`` pins from a trunk of its own and
+balances its registers and memories to the partition's own insertion, which
+its timing views give. Each ``lane_rclkN`` comes from its PHY's clock
+recovery, reaches its partition pin without a buffer and needs no balancing
 with any other clock. ``scan_clk`` runs only in shift mode.
 
 Ports
@@ -62,5 +66,6 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1, and ``scan_clk`` drives
 every register through the clock muxes. The top has 18 chains: bits 4N to
 4N+3 of ``scan_in`` and ``scan_out`` belong to lane N (chain 4N on the lane
 clock's registers, the other three on the core clock's), and bits 16 and 17
-to the top's own registers. Chains invert, because the kit's scan flip-flop
-has only an inverted output.
+to the top's own registers. The kit's scan flip-flop has only an inverted
+output, so a chain with an odd number of flip-flops inverts. Both resets are
+held released while the chains shift.

@@ -2,12 +2,15 @@ Runs
 ====
 
 Each row is one run of the flow. The flow's scripts were first committed in
-8fe9966; the runs before it used the working copies of those scripts, with
-the RTL of the commit given. Run lane-place-3 is the CI run on a clean
-checkout of 8fe9966. WNS, TNS and hold are at
-the slow corner (hold also at the fast corner), with the flow's 5% derate and
-the specification's uncertainties, before the clock tree (ideal clocks).
-Overflow and DRC need routing, which no run has reached yet.
+8fe9966 (through placement) and 1e78595 (clock trees to GDS); the runs
+before them used the working copies of those scripts, with the RTL of the
+commit given. Run lane-place-3 is the CI run on a clean checkout of 8fe9966.
+WNS, TNS and hold are at the slow corner (hold also at the fast corner), with
+the flow's 5% derate and the specification's uncertainties. Up to placement
+the clocks are ideal; from the clock tree on they are propagated, and from
+the final stage on the parasitics are extracted. DRC is the detailed
+router's marker count. Top figures rest on the partition's views and the
+memories' typical-only views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +75,79 @@ Overflow and DRC need routing, which no run has reached yet.
      - 17,637
      - 66,836.1
      - ``top-place-2.rst``
+
+   * - lane-cts-1
+     - rxc_lane
+     - 8fe9966
+     - clock tree
+     - +1.9
+     - 0.0
+     - +16.7 / +9.4
+     - not routed
+     - not routed
+     - 
+     - 
+     - ``lane-cts-1.rst``
+   * - lane-grt-1
+     - rxc_lane
+     - 8fe9966
+     - global route
+     - +0.4
+     - 0.0
+     - +18.1 / +10.0
+     - 0
+     - not routed
+     - 
+     - 
+     - ``lane-route-1.rst``
+   * - lane-route-1, lane-final-1
+     - rxc_lane
+     - 8fe9966
+     - final
+     - -4.0
+     - -4.0
+     - +16.7 / 0.0
+     - 0
+     - 0
+     - 64,405
+     - 9,069.3
+     - ``lane-final-1.rst``
+   * - lane-eco-1, lane-final-2
+     - rxc_lane
+     - 8fe9966
+     - ECO, final
+     - -4.0
+     - -4.0
+     - +16.7 / -0.0
+     - 0
+     - 0
+     - 64,416
+     - 
+     - ``lane-eco-1.rst``
+   * - top-cts-1
+     - rxc_top
+     - 8fe9966
+     - clock tree
+     - +1.6
+     - 0.0
+     - +19.9 / +6.5
+     - not routed
+     - not routed
+     - 23,935
+     - 67,461.6
+     - ``top-cts-1.rst``
+   * - top-route-1
+     - rxc_top
+     - 8fe9966
+     - global route (detailed route stopped)
+     - -284.4
+     - -388,660.7
+     - -40.9 / -71.3
+     - 0
+     - DRT-0255 on 6 nets
+     - 23,935
+     - 67,461.6
+     - ``top-route-1.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -159,7 +159,12 @@ def check_annotation(lines, check, report):
     if len(counts) != 1:
         report.fail(check, "no parasitic annotation count")
         return
-    unannotated, partial = map(int, counts[0])
+    if len(counts[0]) != 3:
+        report.fail(check, "unparsed parasitic annotation count")
+        return
+    unannotated, partial, unloaded = map(int, counts[0])
+    if unloaded:
+        report.note(check, f"{unloaded} drivers without a load have no parasitics")
     if unannotated or partial:
         report.fail(check, f"{unannotated} drivers unannotated, {partial} partially annotated")
         for name in fields(lines, "UNANNOTATED"):

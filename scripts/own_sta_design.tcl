@@ -41,9 +41,35 @@ if {[llength $rxc(parasitics)]} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "report_parasitic_annotation gave no counts, see $rxc(work)/annotation.txt"
   }
-  puts "ANNOTATION $unannotated $partial"
-  foreach line [lrange [regexp -all -inline -line {^ \S+$} $text] 0 4] {
-    puts "UNANNOTATED [string trim $line]"
+  # A driver whose net has no load (the tree builder's dummy clock loads)
+  # carries no wire, so the extractor writes nothing for it and nothing
+  # reads it; only loaded drivers count.
+  set unannotated_section [lindex [split [string map [list "partially unannotated" \x01] $text] \x01] 0]
+  set loaded {}
+  set unloaded 0
+  foreach line [regexp -all -inline -line {^ \S+$} $unannotated_section] {
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "report_parasitic_annotation names $name, which is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input"]}]
+    if {[llength $loads] == 0 && ($net eq "" || [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      incr unloaded
+    } else {
+      lappend loaded $name
+    }
+  }
+  if {[llength $loaded] + $unloaded != $unannotated} {
+    error "report_parasitic_annotation counts $unannotated unannotated drivers and lists [expr {[llength $loaded] + $unloaded}]"
+  }
+  puts "ANNOTATION [llength $loaded] $partial $unloaded"
+  foreach name [lrange $loaded 0 4] {
+    puts "UNANNOTATED $name"
   }
 }
 

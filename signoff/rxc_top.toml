@@ -1,4 +1,4 @@
-include = "signoff/rxc_top.limits.toml"
+include = ["signoff/rxc_top.limits.toml", "signoff/rxc_top.bumps.toml"]
 design = "designs/rxc_top.json"
 patience = 4
 

@@ -29,6 +29,20 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 
+# reset ports
+# Both resets are held by case analysis in shift and bounded by a maximum
+# delay in func, so no repair buffers them, but every switching port needs
+# a buffer of its own. A port that already drives a lone buffer is left.
+foreach port {core_rst_n lane_rst_n} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${port}_buffer
+  puts "eco: ${port}_buffer inserted ahead of [llength $loads] loads"
+}
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -100,10 +100,11 @@ set gap 4.32
 set north_band 10.8
 set halo 1.08
 # memory pins face a channel of logic, wide enough for the read registers and
-# the hold buffers on their inputs
+# the hold buffers on their inputs; at 6.48 um the detailed router found no
+# path at the pin edge of the memories (DRT-0255)
 set ct_pin_channel 10.8
 set coef_pin_channel 12.96
-set kernel_pin_channel 6.48
+set kernel_pin_channel 10.8
 
 # die and core
 set memory_row [expr {max(3 * $ct_height + 4 * $halo, $coef_height, $kernel_height) + $halo}]
