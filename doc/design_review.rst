@@ -85,8 +85,9 @@ First review
      - The budget is 0.5% in the partition and 2.0% at the top. Dense M5 and
        M6 grids cover every SRAM, and bump sites are placed over the central
        memory cluster.
-     - The ir check at both levels once the grids are routed. It has not been
-       run yet.
+     - The ir check at both levels. The partition's drop is 0.495% of 0.7 V
+       in run signoff-lane-3, just inside its budget. The top's has not been
+       run, because the top is not routed yet.
    * - R7
      - The locked cell counts of 56,000 and 32,000 are twice the planned size.
      - minor

@@ -149,5 +149,42 @@ memories' typical-only views, so they are estimates.
      - 67,461.6
      - ``top-route-1.rst``
 
+   * - lane-place-4 to lane-final-3
+     - rxc_lane
+     - 8fe9966
+     - final
+     - -1.3
+     - -1.3
+     - +13.1 / +0.7
+     - 0
+     - 0
+     - 64,390
+     - 9,068.2
+     - ``lane-final-3.rst``
+   * - signoff-lane-3
+     - rxc_lane
+     - 8fe9966
+     - sign-off
+     - +3.7
+     - 0.0
+     - +13.1 / +0.7
+     - 0
+     - 0
+     - 64,390
+     - 9,022.8
+     - ``lane-final-3.rst``
+   * - top-cts-2, top-route-2
+     - rxc_top
+     - 8fe9966
+     - global route (detailed route stopped)
+     - -280.3
+     - -348,254.6
+     - -58.7 / -80.9
+     - 0
+     - DRT-0255 on 6 nets
+     - 24,412
+     - 67,503.7
+     - ``top-route-2.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

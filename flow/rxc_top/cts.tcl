@@ -260,6 +260,10 @@ set step 14.0
 set window 45.0
 set means [group_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach pair [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
+  puts "clock: last stage [lindex $pair 0] mean [format %.1f [lindex $pair 1]] ps"
+}
+write_db $top_build/5_cts_tree.odb
 set lane_insertion [lane_insertion_ps slow]
 set lane_arrival [mean_of [dict get [core_clock_arrivals slow] lane]]
 set wanted [expr {$latest - $window / 2 - ([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2}]
