@@ -78,6 +78,9 @@ signoff_step = if $(1); then echo "pass  $(2)" >> $(signoff_status); else echo "
 signoff:
 	@mkdir -p build/signoff && rm -f $(signoff_status)
 	@$(call signoff_step,$(MAKE) lane-abstract,partition to GDS and views)
+	@# the ECO round reads the parasitics of a first sign-off run, whose verdict does not count
+	@$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane > build/signoff/rxc_lane_before_eco.log 2>&1 || true
+	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane,signoff run rxc_lane)
 	@$(call signoff_step,$(MAKE) top-gds,top to GDS)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top,signoff run rxc_top)

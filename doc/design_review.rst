@@ -86,7 +86,7 @@ First review
        M6 grids cover every SRAM, and bump sites are placed over the central
        memory cluster.
      - The ir check at both levels. The partition's drop is 0.495% of 0.7 V
-       in run signoff-lane-3, just inside its budget. The top's has not been
+       in runs signoff-lane-3 and signoff-lane-5, just inside its budget. The top's has not been
        run, because the top is not routed yet.
    * - R7
      - The locked cell counts of 56,000 and 32,000 are twice the planned size.

@@ -186,5 +186,42 @@ memories' typical-only views, so they are estimates.
      - 67,503.7
      - ``top-route-2.rst``
 
+   * - lane-eco-2, lane-final-4
+     - rxc_lane
+     - 8fe9966
+     - ECO, final
+     - +3.0
+     - 0.0
+     - +17.6 / +9.8
+     - 0
+     - 0
+     - 64,572
+     - 9,081.5
+     - ``lane-eco-2.rst``
+   * - signoff-lane-4, signoff-lane-5
+     - rxc_lane
+     - 8fe9966
+     - sign-off (signoff-lane-5: SIGNOFF PASS)
+     - +3.0
+     - 0.0
+     - +17.6 / +4.9
+     - 0
+     - 0
+     - 64,572
+     - 9,036.1
+     - ``lane-eco-2.rst``
+   * - top-cts-3, top-cts-4
+     - rxc_top
+     - 8fe9966
+     - clock tree (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 
+     - 
+     - ``top-cts-3.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

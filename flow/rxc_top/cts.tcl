@@ -121,6 +121,27 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -clk_nets [join [concat [lmap net $taps {$net getName}] $gated]] \
   -buf_list [list $stub_buffer BUFx8_ASAP7_75t_L $tree_buffer] -root_buf $tree_buffer \
   -sink_clustering_enable -repair_clock_nets
+# The tree builder can clone a clock gate whose sinks spread far, and the
+# clone's output net, not among the nets named above, is left without a
+# tree (256 flops on one clone gave 3 ns of slew). Such nets get a tree of
+# their own in a second pass.
+set unbuilt {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {[$net getName] ni $gated} {
+    lappend unbuilt [$net getName]
+  }
+}
+if {[llength $unbuilt]} {
+  puts "clock: [llength $unbuilt] gated nets of cloned clock gates get a tree: $unbuilt"
+  clock_tree_synthesis -clk_nets [join $unbuilt] \
+    -buf_list [list $stub_buffer BUFx8_ASAP7_75t_L $tree_buffer] -root_buf $tree_buffer \
+    -sink_clustering_enable -repair_clock_nets
+}
+
 foreach {iterm net} $lane_clock_pins {
   $iterm connect $net
 }
@@ -260,10 +281,19 @@ set step 14.0
 set window 45.0
 set means [group_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
-foreach pair [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 9] {
+write_db $top_build/5_cts_tree.odb
+set ranked {}
+dict for {driver mean} $means {
+  if {[string is double -strict $mean]} {
+    lappend ranked [list $driver $mean]
+  } else {
+    puts "clock: last stage $driver has no mean arrival ($mean)"
+  }
+}
+set ranked [lsort -real -decreasing -index 1 $ranked]
+foreach pair [lrange $ranked 0 9] {
   puts "clock: last stage [lindex $pair 0] mean [format %.1f [lindex $pair 1]] ps"
 }
-write_db $top_build/5_cts_tree.odb
 set lane_insertion [lane_insertion_ps slow]
 set lane_arrival [mean_of [dict get [core_clock_arrivals slow] lane]]
 set wanted [expr {$latest - $window / 2 - ([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2}]

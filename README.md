@@ -20,34 +20,34 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 The design is **not signed off**. The RTL is frozen (see below). The
 partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
-`signoff run` in both modes (run signoff-lane-3) passes 25 of 26 checks that
-apply; the one failure is a missing buffer on its two reset ports, which the
-ECO stage adds. The top `rxc_top` has its designed clock tree but is not yet
-routed: two detailed routes stopped in the memories' pin channels, and a
-third build, with all pin channels at 10.8 um, stopped in the clock tree's
-balancing step (see the open items). No whole `signoff run` of the top has
-been made yet.
+`signoff run` in both modes gives **SIGNOFF PASS** (run signoff-lane-5, on
+the database of the ECO round lane-eco-2). The top `rxc_top` has no routed
+layout: two detailed routes stopped in the memories' pin channels, and after
+the channels were widened the clock tree stage stopped on a clock gate that
+the tree builder cloned (see the open items). No whole `signoff run` of the
+top has been made, so the top has no GDS and no sign-off figures.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
-partition's runs lane-*-3 and signoff-lane-3 used the flow of commit
-1e78595; the bench figures are from the same sign-off run.
+partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
+used the flow of commit 1e78595 with the ECO stage of commit 37a8d01; the
+bench figures are from signoff-lane-5.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| lane sample rate, every lane at +100 ppm | at least 250 MS/s | 250.03 MS/s | signoff-lane-3, bench `+test=workload` |
-| latency, last sample to last result word | at most 320 cycles | 189 cycles | signoff-lane-3, bench `+test=workload` |
-| bit-exact with lanes skewed 80 ns and +/-100 ppm | every word | 12 of 12 runs pass, RTL and both netlists of the partition | signoff-lane-3, bench and gatesim |
+| lane sample rate, every lane at +100 ppm | at least 250 MS/s | 250.03 MS/s | signoff-lane-5, bench `+test=workload` |
+| latency, last sample to last result word | at most 320 cycles | 189 cycles | signoff-lane-5, bench `+test=workload` |
+| bit-exact with lanes skewed 80 ns and +/-100 ppm | every word | 12 of 12 runs pass, RTL and both netlists of the partition | signoff-lane-5, bench and gatesim |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
-| setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.7 ps (func, slow) | signoff-lane-3 |
-| hold, rxc_lane | at least 0 | +0.7 ps (func and shift, fast) | signoff-lane-3 |
+| setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
+| hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
 | setup and hold, rxc_top | at least 0 | after the tree: -1.4 ps setup, +4.5 ps hold (estimate on the partition's views, not extracted) | top-cts-2 |
 | core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 545.4 ps, 72.5 ps at the slow corner (flow estimate before routing) | top-cts-2 |
-| lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 266.0 ps, 26.0 ps at the slow corner | lane-final-3 |
-| Gray pointer bit delay, spread | 700 ps, 150 ps | 127.5 ps, 18.1 ps at the slow corner | `make check-gray` on signoff-lane-3 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after the tree) | lane-final-3, top-cts-2 |
-| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); top not run | signoff-lane-3 |
-| scan chains flushed | every chain | 4 of 4 partition chains on the final netlist | `scripts/scan_shift.py` on lane-final-3 |
-| partition size | 28,000 planned | 57,123 synthesized, 64,390 placed | signoff-lane-3 |
+| lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
+| Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after the tree) | lane-final-4, top-cts-2 |
+| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); top not run | signoff-lane-5 |
+| scan chains flushed | every chain | 4 of 4 partition chains on the final netlist; the top's not run | `scripts/scan_shift.py` on lane-final-4 |
+| partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
 The top's figures rest on the partition's timing views and on the memories'
 typical-only views, so they are estimates.
@@ -60,26 +60,26 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- The top's third build (all memory pin channels at 10.8 um, the partition's
-  views of lane-final-3) stopped in `cts.tcl`: its register tree gave one last
-  stage at 1,668 ps at the slow corner, against about 540 ps in top-cts-2,
-  and the balancing found no spine above one of its delay buffers
-  (`clock: no spine above clk_delay_141`). The cause is being traced.
+- The top's clock tree. In runs top-cts-3 and top-cts-4 (all memory pin
+  channels at 10.8 um) the tree builder cloned the result stream's stage
+  clock gate, whose 256 flip-flops are spread wide, and the clone's net, not
+  named to it beforehand, got no tree (one last stage at 1,668 ps against
+  about 490 ps for the others, 3 ns of slew). The stage now gives such nets a
+  second tree-builder pass, which stops with CTS-0065 in the same session.
+  The earlier run top-cts-2 had no clone and met the tree's targets on
+  estimates (545.4 ps insertion, 72.5 ps skew at the slow corner).
 - The top's detailed route, final stage and GDS, and its whole `signoff run`
   in both modes. The own checks that read both levels (flat timing, the clock
   trees across the hierarchy, the cell mix of the top, the top's scan
   chains) need the top's sign-off folder and have run only on placed data.
-- The partition's last sign-off failure, `electrical`: `core_rst_n` and
-  `lane_rst_n` reach the reset synchronizers without a buffer. The ECO stage
-  (`make lane-eco ECO_MODE=func`) adds one to each; it is listed in
-  `signoff/pending` until a sign-off run passes on its result.
-- `make signoff` runs the partition's flow without the ECO round, which reads
-  a sign-off run's parasitics. The round and the final stage on its result
-  are run by hand after the first sign-off run (`make lane-eco`, then
-  `make lane-final lane-abstract LANE_ROUTED=5_eco`).
+- `make signoff` runs a first sign-off of the partition only to give the ECO
+  round its parasitics, and judges the second. That chain has not been run
+  end to end from a clean checkout; the partition's result was reached by its
+  steps run one at a time (`runs/lane-eco-2.rst`).
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
-  one M6 pair a band period.
-- The partition's `core_clk` insertion (272 ps at the slow corner) is above
+  one M6 pair a band period. The top's drop, with its bump feed points, has
+  not been computed.
+- The partition's `core_clk` insertion (273.5 ps at the slow corner, run lane-final-4) is above
   the 250 ps aimed at for the partition's share of the 600 ps budget; the
   gated branches set it. The top's tree still meets 600 ps with it.
 - About 6,000 hold buffers in the partition and 5,000 at the top sit mostly on
