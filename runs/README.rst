@@ -223,5 +223,18 @@ memories' typical-only views, so they are estimates.
      - 
      - ``top-cts-3.rst``
 
+   * - top-cts-5
+     - rxc_top
+     - 8fe9966
+     - clock tree
+     - -13.7
+     - -71.0
+     - +11.4 / +8.1
+     - not routed
+     - not routed
+     - 24,441
+     - 67,505.4
+     - ``top-cts-3.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -42,3 +42,23 @@ characterization, so the stage has no tree for the top. Not tried yet: a
 buffer tree on the clone's net from the resizer (``repair_clock_nets``), or
 placing the result stream's stage flip-flops closer together so that the
 tree builder does not clone their gate.
+
+Run top-cts-5
+-------------
+
+The stage now buffers such a net itself: a BUFx12f after the cloned gate,
+and a BUFx8 at the centre of each group of 16 sinks taken in order of x. On
+the placement of top-cts-4 the tree then met its targets on the placement
+estimate, and the balancing needed few delay buffers (``5_cts.rpt``)::
+
+   clock: clonenet_1_u_result.stage_clk of the cloned gate clone_1_u_result.u_stage_gate.u_icg: 256 sinks in groups of 16
+   core_clk   slow  insertion  561.1  skew   70.0 (top and partition registers)
+   core_clk   fast  insertion  351.3  skew   53.5 (top and partition registers)
+   slow  setup WNS -13.7 ps, TNS -71.0 ps  hold WNS 11.4 ps, TNS 0.0 ps
+   fast  setup WNS 204.4 ps, TNS 0.0 ps  hold WNS 8.1 ps, TNS 0.0 ps
+   max slew violations 2, max capacitance violations 0
+
+The worst setup path runs 23 levels from ``u_command.read_index_q`` to
+``u_result.dropped_q[5]``. The run stopped after the tree; the route, the
+final stage and the GDS of this database were not run. All figures rest on
+the partition's views of lane-final-4 and the memories' typical-only views.

@@ -123,23 +123,35 @@ clock_tree_synthesis -clk_nets [join [concat [lmap net $taps {$net getName}] $ga
   -sink_clustering_enable -repair_clock_nets
 # The tree builder can clone a clock gate whose sinks spread far, and the
 # clone's output net, not among the nets named above, is left without a
-# tree (256 flops on one clone gave 3 ns of slew). Such nets get a tree of
-# their own in a second pass.
-set unbuilt {}
+# tree (256 flops on one clone gave 3 ns of slew). A second call of the tree
+# builder stops with CTS-0065, so such a net gets a buffer after the gate and
+# one buffer for each group of 16 sinks, in order of x.
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  if {[$net getName] ni $gated} {
-    lappend unbuilt [$net getName]
+  if {[$net getName] in $gated} {
+    continue
   }
-}
-if {[llength $unbuilt]} {
-  puts "clock: [llength $unbuilt] gated nets of cloned clock gates get a tree: $unbuilt"
-  clock_tree_synthesis -clk_nets [join $unbuilt] \
-    -buf_list [list $stub_buffer BUFx8_ASAP7_75t_L $tree_buffer] -root_buf $tree_buffer \
-    -sink_clustering_enable -repair_clock_nets
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list [lindex [pin_centre $iterm] 0] [lindex [pin_centre $iterm] 1] $iterm]
+    }
+  }
+  lassign [$inst getLocation] x y
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set trunk [buffer_sinks ${name}_root $tree_buffer $x $y $net [lmap sink $sinks {lindex $sink 2}]]
+  set sorted [lsort -integer -index 0 $sinks]
+  for {set first 0} {$first < [llength $sorted]} {incr first 16} {
+    set group [lrange $sorted $first [expr {$first + 15}]]
+    set group_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set group_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    buffer_sinks ${name}_[expr {$first / 16}] BUFx8_ASAP7_75t_L $group_x $group_y $trunk \
+      [lmap sink $group {lindex $sink 2}]
+  }
+  puts "clock: [$net getName] of the cloned gate [$inst getName]: [llength $sinks] sinks in groups of 16"
 }
 
 foreach {iterm net} $lane_clock_pins {

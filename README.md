@@ -23,9 +23,10 @@ partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
 `signoff run` in both modes gives **SIGNOFF PASS** (run signoff-lane-5, on
 the database of the ECO round lane-eco-2). The top `rxc_top` has no routed
 layout: two detailed routes stopped in the memories' pin channels, and after
-the channels were widened the clock tree stage stopped on a clock gate that
-the tree builder cloned (see the open items). No whole `signoff run` of the
-top has been made, so the top has no GDS and no sign-off figures.
+the channels were widened the clock tree stage met a clock gate that the
+tree builder cloned. Run top-cts-5 has a tree, and nothing after it has run.
+No whole `signoff run` of the top has been made, so the top has no GDS and no
+sign-off figures.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
@@ -40,11 +41,11 @@ bench figures are from signoff-lane-5.
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | after the tree: -1.4 ps setup, +4.5 ps hold (estimate on the partition's views, not extracted) | top-cts-2 |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 545.4 ps, 72.5 ps at the slow corner (flow estimate before routing) | top-cts-2 |
+| setup and hold, rxc_top | at least 0 | after the tree: -13.7 ps setup, +8.1 ps hold (estimate on the partition's views, not extracted) | top-cts-5 |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 561.1 ps, 70.0 ps at the slow corner (flow estimate before routing) | top-cts-5 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after the tree) | lane-final-4, top-cts-2 |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after the tree) | lane-final-4, top-cts-5 |
 | static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); top not run | signoff-lane-5 |
 | scan chains flushed | every chain | 4 of 4 partition chains on the final netlist; the top's not run | `scripts/scan_shift.py` on lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
@@ -60,14 +61,12 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- The top's clock tree. In runs top-cts-3 and top-cts-4 (all memory pin
-  channels at 10.8 um) the tree builder cloned the result stream's stage
-  clock gate, whose 256 flip-flops are spread wide, and the clone's net, not
-  named to it beforehand, got no tree (one last stage at 1,668 ps against
-  about 490 ps for the others, 3 ns of slew). The stage now gives such nets a
-  second tree-builder pass, which stops with CTS-0065 in the same session.
-  The earlier run top-cts-2 had no clone and met the tree's targets on
-  estimates (545.4 ps insertion, 72.5 ps skew at the slow corner).
+- The top's clock tree was stopped twice (runs top-cts-3 and top-cts-4) by a
+  clock gate that the tree builder cloned and left without a tree. The stage
+  now buffers the clone's net itself, and run top-cts-5 met the tree's
+  targets on the placement estimate (561.1 ps insertion, 70.0 ps skew at the
+  slow corner) with setup at -13.7 ps on a 23-level path from the command
+  decoder into the result stream. Nothing after that tree has run.
 - The top's detailed route, final stage and GDS, and its whole `signoff run`
   in both modes. The own checks that read both levels (flat timing, the clock
   trees across the hierarchy, the cell mix of the top, the top's scan
@@ -101,9 +100,9 @@ review finding or a failing test, named in its commit.
 - In shift mode the top times each partition through its func-mode timing
   view, with `scan_clk` named on the lane clock ports; a shift-mode view of
   the partition is not written.
-- The own checks' self-test was last run before the annotation rule changed
-  to count only loaded drivers (the tree builder's dummy clock loads carry no
-  wire); the case that removes a loaded net's parasitics was not run again.
+- The own checks' self-test (`make own-checks-selftest`, nine bad inputs)
+  passed again after the annotation rule changed to count only loaded drivers (the
+  tree builder's dummy clock loads carry no wire). It runs on placed data.
 
 ## Using the repository
 
