@@ -14,19 +14,22 @@ top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(top_threads) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 top_openroad := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(top_threads)
+# routing, most of the top's time, runs on eight threads, pinned like the rest
+top_route_threads := 8
 top_common := $(sort $(wildcard flow/common/*.tcl)) flow/rxc_top/load.tcl
 # the stages read the func constraints only
 top_sdc := flow/rxc_top/func.sdc
 
-# one openroad stage, its log, report and picture beside its database
+# one openroad stage, its log, report and picture beside its database;
+# a fifth argument gives the stage another thread count
 top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \
   "TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
-   $(top_openroad) -log $(top_build)/$(2).log flow/rxc_top/$(1).tcl \
+   $(if $(5),$(subst -threads $(top_threads),-threads $(5),$(top_openroad)),$(top_openroad)) -log $(top_build)/$(2).log flow/rxc_top/$(1).tcl \
    && PICTURE_ODB=$(top_build)/$(2).odb PICTURE_PNG=$(CURDIR)/$(top_build)/$(2).png \
    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
   $(top_build)/$(3).odb flow/rxc_top/$(1).tcl $(top_common) $(top_sdc) $(top_lane_views) $(4)
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-gds
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds
 
 top-standin:
 	@flow/common/run_when_changed.sh $(top_build)/standin/rxc_lane.lef \
@@ -61,8 +64,11 @@ top-place: top-pdn
 top-cts: top-place
 	@$(call top_stage,cts,5_cts,4_place,flow/rxc_top/clocks.tcl)
 
-top-route: top-cts
-	@$(call top_stage,route,5_route,5_cts,flow/rxc_top/clocks.tcl)
+top-grt: top-cts
+	@$(call top_stage,grt,5_1_grt,5_cts,flow/rxc_top/clocks.tcl,$(top_route_threads))
+
+top-route: top-grt
+	@$(call top_stage,route,5_route,5_1_grt,flow/rxc_top/clocks.tcl,$(top_route_threads))
 
 # final layout with its reports in both modes
 top-final: top-route
