@@ -377,7 +377,7 @@ set_case_analysis 0 $held
 repair_timing -setup -repair_tns 100
 # Hold is repaired at both corners with a margin. The memories' hold need of
 # 50 ps is in their views.
-repair_timing -hold -hold_margin 10
+repair_hold_with_delay_cells 10
 
 # The scan flops' SI checks carry no case condition, so the hold repair above
 # covers the chains' shift paths as well, on the same tree below the mux.

@@ -18,6 +18,10 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
 proc place_macro_at {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [um $x] [um $y]
@@ -96,7 +100,13 @@ set kernel_height [height_of $kernel]
 set channel 10.8
 set edge 1.08
 set strip 4.32
-set gap 4.32
+# The gap between the partitions and the memory row is the horizontal
+# channel for the partitions' north-edge pins (439 on M5 each) on their way
+# to the centre: the memories block M1 to M4 and their grid most of M7. At
+# 4.32 um the global router cleared its overflow only by detours over the
+# memory row, and timing on those routes read setup -2846 ps (run
+# top-route-3); at 21.6 um the channel holds about five times the tracks.
+set gap 21.6
 set north_band 10.8
 set halo 1.08
 # memory pins face a channel of logic, wide enough for the read registers and
@@ -109,7 +119,7 @@ set kernel_pin_channel 10.8
 # die and core
 set memory_row [expr {max(3 * $ct_height + 4 * $halo, $coef_height, $kernel_height) + $halo}]
 set core_width [snap [expr {4 * $lane_width + 5 * $channel}] $site_width]
-set core_height [snap [expr {$strip + $lane_height + $gap + $memory_row + $north_band}] $row_height]
+set core_height [snap [expr {$strip + $lane_height + $gap + 2.16 + $memory_row + $north_band}] $row_height]
 set core_x [snap $edge $site_width]
 set core_y [snap $edge $row_height]
 set die_width [expr {$core_width + 2 * $core_x}]
@@ -132,7 +142,14 @@ foreach lane $lanes {
 }
 
 # coefficient pair and kernel at the centre, over the channel between lanes 1 and 2
-set memory_y [snap [expr {$lane_y + $lane_height + $gap}] $row_height]
+# Memories stand on a multiple of 2.16 um, a whole number of rows (0.27 um)
+# and of M4 tracks (0.048 um), since their pins on the west edge are 24 nm
+# M4 squares on the M4 pitch. At y = 95.58 um (a quarter track off) the
+# detailed router found no path to some of the kernel memory's pins
+# (DRT-0255, runs top-route-2 and top-route-3), and the corner-turn column at
+# 122.04 um (half a track off) stopped run top-route-1.
+set memory_step 2.16
+set memory_y [snap_up [expr {$lane_y + $lane_height + $gap}] $memory_step]
 set centre [expr {([lindex $lane_x 1] + $lane_width + [lindex $lane_x 2]) / 2}]
 set coef_west [snap [expr {$centre - $coef_pin_channel / 2 - $coef_width}] $site_width]
 set coef_east [snap [expr {$centre + $coef_pin_channel / 2}] $site_width]
@@ -166,7 +183,7 @@ foreach lane $lanes x $lane_x {
   set y $memory_y
   foreach memory [dict get $lane_memories [$lane getName]] {
     place_macro_at $memory $column_x $y $orient
-    set y [snap [expr {$y + $ct_height + 2 * $halo}] $row_height]
+    set y [snap_up [expr {$y + $ct_height + 2 * $halo}] $memory_step]
   }
 }
 

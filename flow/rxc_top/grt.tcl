@@ -62,7 +62,7 @@ unset_case_analysis $held
 repair_design -slew_margin 10
 set_case_analysis 0 $held
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold_with_delay_cells 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -96,3 +96,14 @@ proc check_top_constraints_or_fail {report inputs endpoints} {
   }
   puts "constraints: check_setup clean, apart from [join [concat $inputs $endpoints] {, }]"
 }
+
+# Hold repair with the kit's delay cells freed. The platform bars them with
+# every *xp* cell, and run top-cts-5 then took 5,415 BUFx2 for hold, 2,856
+# chains of them ending at scan inputs, most of them in the centre, where
+# global routing then detoured (run top-route-3).
+proc repair_hold_with_delay_cells {margin} {
+  set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
