@@ -95,15 +95,102 @@ foreach iterm [$mux_net getITerms] {
 lassign [$mux getLocation] mux_x mux_y
 set root [buffer_sinks clk_root $tree_buffer $mux_x $mux_y $mux_net $sinks]
 
+# clock gates split by spine tap
+# One gate drove the result stream's 256 stage registers, which lie along
+# the channel above the partitions over 400 um; its subtree made the latest
+# last stage before balancing (642 ps against 545 in run top-cts-5), and the
+# tree builder cloned it and its tap buffer. A gate whose sinks fall under
+# several taps is copied once for each further tap, with the same clock,
+# enable and test enable, and each copy takes the sinks under its tap.
+set core [$block getCoreArea]
+set tap_count 8
+set tap_width [expr {double([$core dx]) / $tap_count}]
+proc tap_of {x} {
+  return [expr {min($::tap_count - 1, max(0, int(($x - [$::core xMin]) / $::tap_width)))}]
+}
+set root_net $root
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne $root_net} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set groups [dict create]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend groups [tap_of [lindex [pin_centre $iterm] 0]] $iterm
+    }
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  set largest [lindex [lsort -integer -decreasing -index 1 [lmap {tap members} $groups {list $tap [llength $members]}]] 0 0]
+  dict for {tap members} $groups {
+    if {$tap == $largest} {
+      continue
+    }
+    set name [$inst getName]_tap$tap
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [add_clock_net ${name}_gclk]
+    [$copy findITerm GCLK] connect $net
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $copy setPlacementStatus PLACED
+    lappend sinks [$copy findITerm CLK]
+    puts "clock: $name takes [llength $members] sinks of [$inst getName] under tap $tap"
+  }
+  # the gate itself moves to the sinks that it keeps; the placer had put
+  # the result stream's stage gate at x = 115 um, under tap 1, while most
+  # of its registers lay under tap 5
+  set xs {}
+  set ys {}
+  foreach iterm [dict get $groups $largest] {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+}
+
 # register spine
 # Eight taps a sixteenth of the core's width from its ends and an eighth
 # apart, at mid height of the band north of the partitions, where nearly
 # all of the top's registers are.
-set core [$block getCoreArea]
+# The spine runs at the median height of the top's flip-flops. With the
+# channel above the partitions widened (run top-route-4), the middle of the
+# band north of the partitions fell inside the memory row, and the slowest
+# last stage before balancing came 91 ps later than in run top-cts-5.
 set band_low [lindex [pin_centre [lindex $lane_pins 0]] 1]
-set spine_y [expr {($band_low + [$core yMax]) / 2}]
+set flop_ys {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    lappend flop_ys [lindex [$inst getLocation] 1]
+  }
+}
+set flop_ys [lsort -integer $flop_ys]
+set spine_y [lindex $flop_ys [expr {[llength $flop_ys] / 2}]]
+puts "clock: spine at y = [format %.2f [ord::dbu_to_microns $spine_y]] um, the median of [llength $flop_ys] flip-flops"
 set taps [build_spine clk_spine $root [$core xMin] [$core xMax] $spine_y 3]
-set tap_width [expr {double([$core dx]) / [llength $taps]}]
+if {[llength $taps] != $tap_count} {
+  error "clock: [llength $taps] spine taps, $tap_count expected"
+}
 foreach iterm $sinks {
   lassign [pin_centre $iterm] x y
   set index [expr {min([llength $taps] - 1, max(0, int(($x - [$core xMin]) / $tap_width)))}]
@@ -289,7 +376,12 @@ proc sink_arrivals {corner} {
 # The top's registers are brought into a window below its latest last
 # stage, and the partitions' registers are centred on that window by a
 # delay ahead of their trunk.
-set step 14.0
+# A delay buffer in a chain takes 19 to 21 ps at the slow corner on the
+# placement estimate (run top-route-4, clk_delay_88 to clk_delay_106), and
+# counts are rounded down, so that later passes fill what is left instead of
+# overshooting: with 14 ps and rounding, a tap 240 ps early got 19 buffers
+# and its registers came 86 ps after the target.
+set step 19.5
 set window 45.0
 set means [group_means]
 set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -304,7 +396,7 @@ dict for {driver mean} $means {
 }
 set ranked [lsort -real -decreasing -index 1 $ranked]
 foreach pair [lrange $ranked 0 9] {
-  puts "clock: last stage [lindex $pair 0] mean [format %.1f [lindex $pair 1]] ps"
+  puts "clock: last stage [[lindex $pair 0] getName] mean [format %.1f [lindex $pair 1]] ps"
 }
 set lane_insertion [lane_insertion_ps slow]
 set lane_arrival [mean_of [dict get [core_clock_arrivals slow] lane]]
@@ -317,8 +409,14 @@ if {$count > 0} {
 puts "clock: latest last stage [format %.1f $latest] ps, $count delay buffers ahead of the partitions at the slow corner"
 
 # A stage is delayed by what the latest last stage below it allows, and only
-# where no stage above it is delayed in the same pass.
-set target [expr {$latest - $window}]
+# where no stage above it is delayed in the same pass. Where the partitions'
+# trunk alone is later than wanted, the top's window moves up by the excess,
+# so that both sets of registers meet: with the gates split, the top's
+# latest last stage fell to 494 ps and the partitions' registers came 30 ps
+# after the window (skew 126 ps).
+set excess [expr {max(0.0, $lane_arrival - $wanted)}]
+set target [expr {$latest - $window + $excess}]
+puts "clock: partitions [format %.1f $excess] ps later than wanted, window moved up by that"
 foreach stages {30 3 2 1 0 0 0} {
   set chains [dict create]
   set later [dict create]
@@ -334,7 +432,7 @@ foreach stages {30 3 2 1 0 0 0} {
   set delays [dict create]
   dict for {driver chain} $chains {
     set stage [lindex $chain [expr {min($stages, [llength $chain] - 1)}]]
-    set count [expr {int(round(($target - [dict get $later $stage]) / $step))}]
+    set count [expr {int(floor(($target - [dict get $later $stage]) / $step))}]
     if {$count > 0} {
       dict set delays $stage $count
     }

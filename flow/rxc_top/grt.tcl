@@ -46,24 +46,36 @@ puts "global route: setup slow [lindex $before 0] ps, hold slow [lindex $before 
 # the routed but unrepaired database, for reading the routes only
 write_db $top_build/5_1_grt_unrepaired.odb
 
-# Repair on the global routes' parasitics, in this session without routing
-# again. The router's second pass in one session broke three times here:
-# run top-grt-1 had repair_timing inside its incremental mode, and the router
-# stopped on an edge usage of 65535 (GRT-0228), an underflow; run top-grt-2
-# opened that mode only around legalisation, as the stock flow does, and
-# after its reroute the slow corner read a setup slack of -4953 ps, against
-# -262 before; run top-grt-3 routed the whole design again instead, which
-# took 25 minutes in place of 6 and read -4148 ps. The routing stage routes
-# the repaired placement afresh in a session of its own, and judges it there.
-# Nets that the repair changes keep the estimate of their old routes.
-# The scan inputs' case is lifted for repair_design as in the tree stage.
+# Repair on the global routes' parasitics, as the stock flow orders it: the
+# resizer works outside the router's incremental mode, which is opened only
+# around each legalisation, and the nets that moved are routed again.
+# With the channel above the partitions at 4.32 um this broke: inside that
+# mode the router stopped on an edge usage of 65535 (GRT-0228, top-grt-1),
+# and after an incremental or a whole second route the slow corner read
+# -4953 ps and -4148 ps (top-grt-2, top-grt-3), the router clearing
+# overflow by long detours. With the channel at 21.6 um the first route
+# needs one extra iteration, and on the placement of run top-route-4 this
+# order read -37.5 ps after repair, where repair on the first routes alone
+# read -22.9 ps on its own estimate and -116.2 ps once routed afresh.
+proc legalise_and_reroute {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::top_build/5_1_grt_incremental.rpt
+  estimate_parasitics -global_routing
+  puts "global route again: setup slow [scene_slack slow max] ps, hold slow [scene_slack slow min] ps, fast [scene_slack fast min] ps"
+}
 set held [get_ports {scan_en scan_mode}]
 unset_case_analysis $held
 repair_design -slew_margin 10
 set_case_analysis 0 $held
+legalise_and_reroute
 repair_timing -setup -repair_tns 100
+legalise_and_reroute
+# a second round on the rerouted nets
+repair_timing -setup -repair_tns 100
+legalise_and_reroute
 repair_hold_with_delay_cells 10
-detailed_placement
+legalise_and_reroute
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -73,9 +85,17 @@ estimate_parasitics -global_routing
 
 set file [open $report a]
 puts $file "\nbefore repair: setup slow WNS [lindex $before 0] ps, hold slow WNS [lindex $before 1] ps, fast WNS [lindex $before 2] ps, slew violations [lindex $before 3], capacitance violations [lindex $before 4]"
-puts $file "after repair, on the old routes' estimate:  setup slow WNS [scene_slack slow max] ps (TNS [scene_tns slow max] ps), hold slow WNS [scene_slack slow min] ps, fast WNS [scene_slack fast min] ps, slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+puts $file "after repair:  setup slow WNS [scene_slack slow max] ps (TNS [scene_tns slow max] ps), hold slow WNS [scene_slack slow min] ps, fast WNS [scene_slack fast min] ps, slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 close $file
 write_clock_report $report "clock tree, after global route"
 write_timing_report $report "func, after global route and repair" 10
 
+# Detailed routing starts only from a route that nearly meets timing, or
+# with ROUTE_ANYWAY=1 for a first pass whose misses are recorded.
+set setup [scene_slack slow max]
+set hold [expr {min([scene_slack slow min], [scene_slack fast min])}]
+if {($setup < -30 || $hold < -10) && ![info exists ::env(ROUTE_ANYWAY)]} {
+  write_db $top_build/5_1_grt_failed.odb
+  error "global route: setup WNS $setup ps or hold WNS $hold ps too far from met for detailed routing"
+}
 write_db $top_build/5_1_grt.odb
