@@ -236,5 +236,79 @@ memories' typical-only views, so they are estimates.
      - 67,505.4
      - ``top-cts-3.rst``
 
+   * - make-signoff-1
+     - rxc_lane
+     - 7227ccd
+     - ``make signoff`` from a clean clone, partition steps (SIGNOFF PASS)
+     - +3.0
+     - 0.0
+     - +17.6 / +4.9
+     - 0
+     - 0
+     - 64,572
+     - 9,036.1
+     - ``make-signoff-1.rst``
+   * - top-grt-1 to top-grt-4
+     - rxc_top
+     - 8fe9966
+     - global route and repair (top-grt-4: repaired, on the first routes)
+     - -30.9
+     - -99.9
+     - +11.1 / -18.5
+     - 0
+     - not routed
+     - 25,780
+     - 67,654.8
+     - ``top-grt-1.rst``
+   * - top-route-3
+     - rxc_top
+     - 8fe9966
+     - second global route (detailed route stopped)
+     - -2,846.4
+     - -3,661,839.2
+     - -1,622.6 / -1,517.5
+     - 0
+     - DRT-0255 at the kernel memory
+     - 25,780
+     - 67,654.8
+     - ``top-grt-1.rst``
+
+   * - top-route-4
+     - rxc_top
+     - 8fe9966
+     - clock tree (flow of commit cd8fd5b)
+     - -19.2
+     - -103.4
+     - +13.7 / +6.4
+     - not routed
+     - not routed
+     - 22,934
+     - 67,535.1
+     - ``top-route-4.rst``
+   * - top-route-4
+     - rxc_top
+     - 8fe9966
+     - global route, repaired and routed afresh
+     - -116.2
+     - -10,213.1
+     - +13.5 / -13.0
+     - 0
+     - 
+     - 
+     - 
+     - ``top-route-4.rst``
+   * - top-cts-6 to top-cts-9
+     - rxc_top
+     - 8fe9966
+     - clock tree alone on top-route-4's placement (top-cts-9: flow of commit f0a1e86)
+     - -16.6
+     - -48.5
+     - +21.5 / +7.2
+     - not routed
+     - not routed
+     - 
+     - 
+     - ``top-cts-6.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.
