@@ -310,5 +310,18 @@ memories' typical-only views, so they are estimates.
      - 
      - ``top-cts-6.rst``
 
+   * - top-route-5
+     - rxc_top
+     - 8fe9966
+     - global route and repair (flow of commit f0a1e86; detailed route not run)
+     - -12.6
+     - -49.3
+     - +19.8 / +10.0
+     - 0
+     - not routed
+     - 22,620
+     - 67,518.7
+     - ``top-route-5.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

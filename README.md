@@ -21,17 +21,24 @@ The specification is `doc/specification.rst`, the ports and registers are in
 The design is **not signed off**. The RTL is frozen (see below). The
 partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
 `signoff run` in both modes gives **SIGNOFF PASS** (run signoff-lane-5, on
-the database of the ECO round lane-eco-2). The top `rxc_top` has no routed
-layout: two detailed routes stopped in the memories' pin channels, and after
-the channels were widened the clock tree stage met a clock gate that the
-tree builder cloned. Run top-cts-5 has a tree, and nothing after it has run.
-No whole `signoff run` of the top has been made, so the top has no GDS and no
-sign-off figures.
+the database of the ECO round lane-eco-2); `make signoff` from a clean
+checkout gave the same verdict and the same figures (run make-signoff-1).
+The top `rxc_top` has no routed layout yet, so it has no GDS, no whole
+`signoff run` and no sign-off figures. Its floorplan was changed after
+runs top-route-1 to top-route-3 stopped: the channel above the partitions
+is now 21.6 um and every memory stands on the M4 tracks. With that, global
+routing clears in seconds instead of minutes (run top-route-4), and the
+clock tree with its gates split by spine tap meets the insertion and skew
+targets on the placement estimate (run top-cts-9). The detailed route of
+run top-route-4 was still running when these figures were taken, and run
+top-route-5, on the better tree, waits at its global route.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
-used the flow of commit 1e78595 with the ECO stage of commit 37a8d01; the
-bench figures are from signoff-lane-5.
+used the flow of commit 1e78595 with the ECO stage of commit 37a8d01, and
+make-signoff-1 the files of commit 7227ccd; the bench figures are from
+signoff-lane-5. The top's runs top-route-4 and top-cts-6 to top-cts-9 used
+the flow of commits cd8fd5b and f0a1e86.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -41,11 +48,11 @@ bench figures are from signoff-lane-5.
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | after the tree: -13.7 ps setup, +8.1 ps hold (estimate on the partition's views, not extracted) | top-cts-5 |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 561.1 ps, 70.0 ps at the slow corner (flow estimate before routing) | top-cts-5 |
+| setup and hold, rxc_top | at least 0 | after global route and repair: -12.6 ps setup, +10.0 ps hold (estimate on the partition's views, not extracted) | top-route-5 |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 530.3 ps, 87.7 ps at the slow corner (flow estimate before routing) | top-cts-9, top-route-5 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after the tree) | lane-final-4, top-cts-5 |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after global route) | lane-final-4, top-route-5 |
 | static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); top not run | signoff-lane-5 |
 | scan chains flushed | every chain | 4 of 4 partition chains on the final netlist; the top's not run | `scripts/scan_shift.py` on lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
@@ -61,29 +68,31 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- The top's clock tree was stopped twice (runs top-cts-3 and top-cts-4) by a
-  clock gate that the tree builder cloned and left without a tree. The stage
-  now buffers the clone's net itself, and run top-cts-5 met the tree's
-  targets on the placement estimate (561.1 ps insertion, 70.0 ps skew at the
-  slow corner) with setup at -13.7 ps on a 23-level path from the command
-  decoder into the result stream. Nothing after that tree has run.
 - The top's detailed route, final stage and GDS, and its whole `signoff run`
-  in both modes. The own checks that read both levels (flat timing, the clock
-  trees across the hierarchy, the cell mix of the top, the top's scan
-  chains) need the top's sign-off folder and have run only on placed data.
-- `make signoff` runs a first sign-off of the partition only to give the ECO
-  round its parasitics, and judges the second. That chain has not been run
-  end to end from a clean checkout; the partition's result was reached by its
-  steps run one at a time (`runs/lane-eco-2.rst`).
+  in both modes. Run top-route-4 (tree of commit cd8fd5b, which missed the
+  600 ps insertion with 677.5 ps) was in its detailed route, with 1,389
+  router markers after the third iteration, a slow convergence whose cause
+  has not been read yet. Run top-route-5 (commit f0a1e86) passed its global
+  route at -12.6 ps setup and +10.0 ps hold and waits for its detailed
+  route. The own checks that read both levels (flat timing, the clock trees
+  across the hierarchy, the cell mix of the top, the top's scan chains)
+  need the top's sign-off folder and have run only on placed data.
+- `make signoff` has run from a clean checkout through the partition's
+  steps (run make-signoff-1); its top steps have not, since the top's flow
+  changed after that commit.
+- The top's tree copies a clock gate for each spine tap that its registers
+  lie under (run top-cts-7); sign-off's equivalence check has not yet judged
+  a netlist with such copies.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop, with its bump feed points, has
   not been computed.
 - The partition's `core_clk` insertion (273.5 ps at the slow corner, run lane-final-4) is above
   the 250 ps aimed at for the partition's share of the 600 ps budget; the
   gated branches set it. The top's tree still meets 600 ps with it.
-- About 6,000 hold buffers in the partition and 5,000 at the top sit mostly on
-  scan links between flip-flops under different clock gates, because chains
-  are ordered by place and not by clock leaf.
+- About 6,000 hold buffers in the partition and 3,400 delay cells at the top
+  (run top-route-5) sit mostly on scan links between flip-flops under
+  different clock gates, because chains are ordered by place and not by
+  clock leaf.
 - The top's own chains hold 2,343 flip-flops each and the partitions' core
   chains 1,794: the 10% rule of the specification is met within each level,
   not across them. Chain 0 of each partition (3,219) sets the shift length.
