@@ -297,6 +297,18 @@ memories' typical-only views, so they are estimates.
      - 
      - 
      - ``top-route-4.rst``
+   * - top-route-4
+     - rxc_top
+     - 8fe9966
+     - final, extracted (func; shift hold -527.6 / -337.7; cells without the 1,958,763 fillers)
+     - -35.0
+     - -4,598.2
+     - -30.5 / -43.1
+     - 0
+     - 0
+     - 23,066
+     - 
+     - ``top-route-4.rst``
    * - top-cts-6 to top-cts-9
      - rxc_top
      - 8fe9966

@@ -35,3 +35,43 @@ read ``setup WNS -116.2 ps`` and ``hold WNS -13.0 ps`` (fast): repair on the
 first routes' estimate had not held once the changed nets were routed. The
 run went on to detailed routing with ``ROUTE_ANYWAY=1`` as the first whole
 pass of the top.
+
+Detailed route (``5_route.rpt``): 8,469 markers after the first iteration,
+1,798 after the second (47 minutes), 1,389 after the third, 6 after the
+fourth, and none at the end, in about 2 h 10 min at eight threads::
+
+   detailed route: 0 violation markers
+
+Final stage (``6_final.rpt``), extracted, on the partition's views; the
+filler cells (1,958,763) are counted in its cell figures::
+
+   func: timing, extracted
+   slow  setup WNS -35.0 ps, TNS -4598.2 ps  hold WNS -30.5 ps, TNS -58.9 ps
+   fast  setup WNS 192.0 ps, TNS 0.0 ps  hold WNS -43.1 ps, TNS -106.5 ps
+   max slew violations 37, max capacitance violations 0
+   core_clk   slow  insertion  699.1  skew  158.3 (top and partition registers)
+   core_clk   fast  insertion  435.0  skew  108.7 (top and partition registers)
+   shift: timing, extracted
+   slow  setup WNS 332.0 ps, TNS 0.0 ps  hold WNS -527.6 ps, TNS -2242.3 ps
+   fast  setup WNS 597.1 ps, TNS 0.0 ps  hold WNS -337.7 ps, TNS -1649.7 ps
+
+Setup at the slow corner came out 81 ps better than at global route, on
+the result FIFO's write paths from ``u_result.pushing_q``. The GDS was
+merged (``6_final.gds``, 271 MB) with the partition's GDS and empty
+memory cells.
+
+Shift-mode hold was read path by path in a session with the shift
+constraints and the extracted parasitics. The worst endpoints are the
+four ports ``scan_out[0]``, ``[4]``, ``[8]`` and ``[12]`` (-527.6 to
+-495.0 ps at the slow corner), then the partitions' scan inputs 1 to 3
+(-71.7 ps at most) and three registers of the result stream (-20.4 ps at
+most). The ports carry each partition's chain 0, which runs on its lane
+clock: in shift that clock enters at the ``lane_rclk`` port, 12 ps from
+the partition pin, while the ports' budgets count from the register
+nearest the mean arrival of ``scan_clk`` in the top's tree, at 994 ps. That
+tree is late in shift because ``scan_clk`` reaches the root mux through
+three small buffers that repair placed on it as a data net (BUFx5, BUFx2,
+BUFx2: 400 ps at the slow corner). No stage of the top repairs hold in
+shift mode. Both are fixes for the next pass: a clock buffer chain on the
+scan clock's way to the root mux, and a hold repair under the shift
+constraints.

@@ -32,5 +32,6 @@ after 15 minutes, to give its cores to the detailed route of run
 top-route-4, which was an hour ahead: the two together asked for 16 threads
 on 15 cores, and run top-route-4's router had needed 47 minutes for its
 second iteration (8,469 markers after the first, 1,798 after the second,
-1,389 after the third). Run top-route-5 resumes from its saved
-``5_1_grt.odb`` with ``make top-route``.
+1,389 after the third). Run top-route-5 was resumed from its saved
+``5_1_grt.odb`` with ``make top-route`` once run top-route-4's router had
+ended.

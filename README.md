@@ -12,6 +12,8 @@ and the result stream. The core clock is 1.0625 GHz (941 ps).
 
 ![rxc_lane routed](runs/img/rxc_lane_route.png)
 
+![rxc_top routed, run top-route-4](runs/img/rxc_top_route.png)
+
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the chip's integration notes in
 `doc/integration.rst`.
@@ -23,15 +25,19 @@ partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
 `signoff run` in both modes gives **SIGNOFF PASS** (run signoff-lane-5, on
 the database of the ECO round lane-eco-2); `make signoff` from a clean
 checkout gave the same verdict and the same figures (run make-signoff-1).
-The top `rxc_top` has no routed layout yet, so it has no GDS, no whole
-`signoff run` and no sign-off figures. Its floorplan was changed after
-runs top-route-1 to top-route-3 stopped: the channel above the partitions
-is now 21.6 um and every memory stands on the M4 tracks. With that, global
-routing clears in seconds instead of minutes (run top-route-4), and the
-clock tree with its gates split by spine tap meets the insertion and skew
-targets on the placement estimate (run top-cts-9). The detailed route of
-run top-route-4 was still running when these figures were taken, and run
-top-route-5, on the better tree, waits at its global route.
+The top `rxc_top` has its first routed layout and GDS (run top-route-4):
+detailed routing ended with no marker, and the extracted flow timing reads
+-35.0 ps setup and -43.1 ps hold in func mode and -527.6 ps hold in shift
+mode, with the core clock's insertion at 699.1 ps and skew at 158.3 ps,
+all of which miss. Its floorplan was changed after runs top-route-1 to
+top-route-3 stopped: the channel above the partitions is now 21.6 um and
+every memory stands on the M4 tracks, and global routing clears in seconds
+instead of minutes. The clock tree with its gates split by spine tap meets
+the insertion and skew targets on the placement estimate (run top-cts-9),
+and run top-route-5, on that tree, passed its global route (-12.6 ps
+setup, +10.0 ps hold) and was in its detailed route. The top's first whole `signoff run`, on run
+top-route-4, had not ended when these figures were taken, so the top has
+no sign-off figures yet.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
@@ -48,8 +54,8 @@ the flow of commits cd8fd5b and f0a1e86.
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | after global route and repair: -12.6 ps setup, +10.0 ps hold (estimate on the partition's views, not extracted) | top-route-5 |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 530.3 ps, 87.7 ps at the slow corner (flow estimate before routing) | top-cts-9, top-route-5 |
+| setup and hold, rxc_top | at least 0 | extracted, flow: -35.0 ps setup, -43.1 ps hold (func), -527.6 ps hold (shift); run top-route-5 after global route: -12.6 ps setup, +10.0 ps hold | top-route-4, top-route-5 |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | extracted: 699.1 ps, 158.3 ps at the slow corner (top-route-4); before routing with the split gates: 530.3 ps, 87.7 ps | top-route-4, top-cts-9 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
 | SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after global route) | lane-final-4, top-route-5 |
@@ -68,15 +74,17 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- The top's detailed route, final stage and GDS, and its whole `signoff run`
-  in both modes. Run top-route-4 (tree of commit cd8fd5b, which missed the
-  600 ps insertion with 677.5 ps) was in its detailed route, with 1,389
-  router markers after the third iteration, a slow convergence whose cause
-  has not been read yet. Run top-route-5 (commit f0a1e86) passed its global
-  route at -12.6 ps setup and +10.0 ps hold and waits for its detailed
-  route. The own checks that read both levels (flat timing, the clock trees
-  across the hierarchy, the cell mix of the top, the top's scan chains)
-  need the top's sign-off folder and have run only on placed data.
+- The top's whole `signoff run` in both modes, on run top-route-4, and the
+  own checks that read both levels (flat timing, the clock trees across
+  the hierarchy, the cell mix of the top, the top's scan chains), which
+  need the top's sign-off folder.
+- Run top-route-4 misses in its flow timing: func setup -35.0 ps and hold
+  -43.1 ps, shift hold -527.6 ps on the four ports of the partitions' lane
+  chains (budgets count from the top's tree, which the scan clock reaches
+  through 400 ps of small buffers, and no stage repairs hold in shift),
+  and the core clock's insertion (699.1 ps) and skew (158.3 ps). Run
+  top-route-5 has the tree fix and was in its detailed route; the scan
+  clock's buffering and a shift-mode hold repair are not written yet.
 - `make signoff` has run from a clean checkout through the partition's
   steps (run make-signoff-1); its top steps have not, since the top's flow
   changed after that commit.
