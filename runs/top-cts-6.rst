@@ -74,4 +74,24 @@ Copies of a clock gate have the same clock, enable and test enable inputs
 as the gate, so each register keeps its gating condition; the equivalence
 check of sign-off judges the final netlist with them.
 
-The stage of run top-cts-9 (commit f0a1e86) is run whole in run top-route-5.
+The stage of run top-cts-9 (commit f0a1e86) was run whole in run top-route-5.
+
+Run top-cts-10
+--------------
+
+The first sign-off of the top (on run top-route-4) failed ``equiv``: 13 of
+the 15 memories' clock inputs differed from the synthesized netlist. The
+stage hangs each memory beside the nearest leaf of the register tree, and
+that was mostly a leaf under the memory's own bank gate, while the RTL
+clocks the memory with the core clock itself. The stage now takes only
+leaves with no clock gate above them (84 of 564). Run top-cts-10, the
+stage alone on run top-route-4's placement::
+
+   core_clk   slow  memories        15   458.9 to  480.9
+   core_clk   slow  insertion  530.3  skew   86.4 (top and partition registers)
+   core_clk   fast  insertion  335.1  skew   60.1 (top and partition registers)
+   slow  setup WNS -10.1 ps, TNS -15.1 ps  hold WNS 24.1 ps, TNS 0.0 ps
+   fast  setup WNS 189.9 ps, TNS 0.0 ps  hold WNS 7.4 ps, TNS 0.0 ps
+
+Run top-route-5's tree has the same fault; it was stopped in its detailed
+route.

@@ -34,6 +34,13 @@ gds = "build/flow/rxc_lane/6_final.gds"
 lib = { slow = "build/flow/rxc_lane/rxc_lane_slow.lib", fast = "build/flow/rxc_lane/rxc_lane_fast.lib", typical = "build/flow/rxc_lane/rxc_lane_typical.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_rst_n*"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+modes = ["func"]
+reason = "each partition takes its resets raw and synchronizes them inside, in each of its domains; the partition's own run checks those synchronizers under its reset entries"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n*"]
 modes = ["func"]

@@ -265,7 +265,38 @@ foreach inst [$block getInsts] {
     lappend leaves $inst
   }
 }
-puts "clock: [llength $leaves] leaf buffers on the register tree"
+# The memories' clock is the core clock itself, so only leaves with no
+# clock gate above them serve. Run top-route-4 hung 13 of the 15 memories
+# on the nearest leaf of any kind, mostly one under the memory's own bank
+# gate, and sign-off's equivalence check found their clock inputs changed.
+proc behind_gate {inst} {
+  for {set depth 0} {$depth < 60} {incr depth} {
+    set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[string match clk_spine* [$driver getName]] || [$driver getName] eq "clk_root"} {
+      return 0
+    }
+    if {![string match BUF* $master]} {
+      error "clock: [$driver getName] ($master) stands above leaf [$inst getName]"
+    }
+    set inst $driver
+  }
+  error "clock: no spine above [$inst getName]"
+}
+set free_leaves {}
+foreach leaf $leaves {
+  if {![behind_gate $leaf]} {
+    lappend free_leaves $leaf
+  }
+}
+puts "clock: [llength $leaves] leaf buffers on the register tree, [llength $free_leaves] with no clock gate above"
+if {![llength $free_leaves]} {
+  error "clock: no ungated leaf for the memories"
+}
+set leaves $free_leaves
 foreach memory $memories pin $memory_pins {
   lassign [pin_centre $pin] x y
   set nearest ""
