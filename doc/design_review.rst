@@ -87,7 +87,9 @@ First review
        memory cluster.
      - The ir check at both levels. The partition's drop is 0.495% of 0.7 V
        in runs signoff-lane-3 and signoff-lane-5, just inside its budget. The top's has not been
-       run, because the top is not routed yet.
+       computed: in its first sign-off (run signoff-top-1) the workload
+       that drives it failed on the final netlist, whose memory clocks the
+       tree stage had gated.
    * - R7
      - The locked cell counts of 56,000 and 32,000 are twice the planned size.
      - minor

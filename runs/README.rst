@@ -309,6 +309,18 @@ memories' typical-only views, so they are estimates.
      - 23,066
      - 
      - ``top-route-4.rst``
+   * - signoff-top-1, signoff-top-1t
+     - rxc_top
+     - 8fe9966
+     - sign-off of top-route-4 (drc not finished; equiv, rtl, gatesim, crossings, slack, electrical fail; power, ir error)
+     - -35.0
+     - -4,598
+     - -28.3 / -43.0
+     - 0
+     - drc not finished
+     - 23,047
+     - 
+     - ``signoff-top-1.rst``
    * - top-cts-6 to top-cts-9
      - rxc_top
      - 8fe9966

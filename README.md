@@ -25,26 +25,30 @@ partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
 `signoff run` in both modes gives **SIGNOFF PASS** (run signoff-lane-5, on
 the database of the ECO round lane-eco-2); `make signoff` from a clean
 checkout gave the same verdict and the same figures (run make-signoff-1).
-The top `rxc_top` has its first routed layout and GDS (run top-route-4):
-detailed routing ended with no marker, and the extracted flow timing reads
--35.0 ps setup and -43.1 ps hold in func mode and -527.6 ps hold in shift
-mode, with the core clock's insertion at 699.1 ps and skew at 158.3 ps,
-all of which miss. Its floorplan was changed after runs top-route-1 to
-top-route-3 stopped: the channel above the partitions is now 21.6 um and
-every memory stands on the M4 tracks, and global routing clears in seconds
-instead of minutes. The clock tree with its gates split by spine tap meets
-the insertion and skew targets on the placement estimate (run top-cts-9),
-and run top-route-5, on that tree, passed its global route (-12.6 ps
-setup, +10.0 ps hold) and was in its detailed route. The top's first whole `signoff run`, on run
-top-route-4, had not ended when these figures were taken, so the top has
-no sign-off figures yet.
+The top `rxc_top` has its first routed layout and GDS (run top-route-4),
+and its first whole `signoff run` in both modes (run signoff-top-1) ran on
+it; its drc check had not finished when these figures were taken, and its
+layout and timing checks were also run on their own (signoff-top-1t).
+That database misses in several ways, each listed in `signoff/pending`:
+the tree stage had hung 13 of the 15 memories' clocks on gated leaves, so
+equiv, rtl and gatesim fail and power and ir cannot run; func setup is
+-35.0 ps and hold -43.0 ps; shift output hold is -516.3 ps on the
+partitions' lane-chain ports; 37 pins break the slew limit; and the own
+clock-tree check reads 750.8 ps of insertion and 171.4 ps of skew. The
+tree stage has since been fixed and reaches 530.3 ps and 86.4 ps on the
+placement estimate with the memories on ungated leaves (run top-cts-10),
+but no layout has been routed with it. Before that run the floorplan was
+changed: the channel above the partitions is now 21.6 um and every memory
+stands on the M4 tracks, so global routing clears in seconds and the
+detailed router ends with no marker.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
 used the flow of commit 1e78595 with the ECO stage of commit 37a8d01, and
 make-signoff-1 the files of commit 7227ccd; the bench figures are from
-signoff-lane-5. The top's runs top-route-4 and top-cts-6 to top-cts-9 used
-the flow of commits cd8fd5b and f0a1e86.
+signoff-lane-5. The top's runs top-route-4 and signoff-top-1 used the flow
+of commit cd8fd5b, runs top-cts-6 to top-cts-9 and top-route-5 that of
+commit f0a1e86, and run top-cts-10 that of commit 80b41c1.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -54,13 +58,13 @@ the flow of commits cd8fd5b and f0a1e86.
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | extracted, flow: -35.0 ps setup, -43.1 ps hold (func), -527.6 ps hold (shift); run top-route-5 after global route: -12.6 ps setup, +10.0 ps hold | top-route-4, top-route-5 |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | extracted: 699.1 ps, 158.3 ps at the slow corner (top-route-4); before routing with the split gates: 530.3 ps, 87.7 ps | top-route-4, top-cts-9 |
+| setup and hold, rxc_top | at least 0 | -35.0 ps setup, -43.0 ps hold (func), -516.3 ps output hold (shift); flat across the levels -200.4 ps setup, -853.5 ps hold | signoff-top-1, `check_flat_timing.py` on it |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 750.8 ps, 171.4 ps at the slow corner (routed, extracted); the fixed tree before routing: 530.3 ps, 86.4 ps | `check_clock_tree.py` on signoff-top-1, top-cts-10 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top after global route) | lane-final-4, top-route-5 |
-| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); top not run | signoff-lane-5 |
-| scan chains flushed | every chain | 4 of 4 partition chains on the final netlist; the top's not run | `scripts/scan_shift.py` on lane-final-4 |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top) | lane-final-4, `check_cell_mix.py` on top-route-4 |
+| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); the top's could not run (its workload fails on the final netlist) | signoff-lane-5, signoff-top-1t |
+| scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-route-4 and lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
 The top's figures rest on the partition's timing views and on the memories'
@@ -74,23 +78,25 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- The top's whole `signoff run` in both modes, on run top-route-4, and the
-  own checks that read both levels (flat timing, the clock trees across
-  the hierarchy, the cell mix of the top, the top's scan chains), which
-  need the top's sign-off folder.
-- Run top-route-4 misses in its flow timing: func setup -35.0 ps and hold
-  -43.1 ps, shift hold -527.6 ps on the four ports of the partitions' lane
-  chains (budgets count from the top's tree, which the scan clock reaches
-  through 400 ps of small buffers, and no stage repairs hold in shift),
-  and the core clock's insertion (699.1 ps) and skew (158.3 ps). Run
-  top-route-5 has the tree fix and was in its detailed route; the scan
-  clock's buffering and a shift-mode hold repair are not written yet.
+- The top has no database that passes. Run top-route-4's misses are in
+  `signoff/pending` and `runs/signoff-top-1.rst`; its drc check had not
+  finished. The next pass needs the fixed tree (commit 80b41c1) routed,
+  then a shift-mode hold repair at the top and a clock buffer chain on the
+  scan clock's way to the root mux (neither written yet), and a look at
+  the 37 slew violations and the hold from the top's scan inputs into the
+  partitions. Run top-route-5 (commit f0a1e86) was stopped in its detailed
+  route, since its tree has the memory clock fault.
+- In shift mode each partition's lane side is clocked from its
+  `lane_rclk` port and its core side through the top's tree, so flat
+  timing times the Gray pointers' synchronizers inside the partitions as
+  one domain with about a nanosecond of skew (-853.5 ps of hold at the slow
+  corner). The partition's own run does not see this.
 - `make signoff` has run from a clean checkout through the partition's
   steps (run make-signoff-1); its top steps have not, since the top's flow
   changed after that commit.
 - The top's tree copies a clock gate for each spine tap that its registers
   lie under (run top-cts-7); sign-off's equivalence check has not yet judged
-  a netlist with such copies.
+  a netlist with such copies, since run top-route-4 predates them.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop, with its bump feed points, has
   not been computed.
