@@ -312,7 +312,7 @@ memories' typical-only views, so they are estimates.
    * - signoff-top-1, signoff-top-1t
      - rxc_top
      - 8fe9966
-     - sign-off of top-route-4 (drc not finished; equiv, rtl, gatesim, crossings, slack, electrical fail; power, ir error)
+     - sign-off of top-route-4 (drc not finished; equiv, rtl, gatesim, crossings, slack, clocks, electrical fail; power, ir error)
      - -35.0
      - -4,598
      - -28.3 / -43.0

@@ -43,6 +43,15 @@ signoff-top-1t, its own folder). Lines as the tool printed them::
            fail output_hold/shift/SS: -0.51629 ns (at least 0), u_lane0/scan_out[0] to scan_out[0]; 4 of 84 endpoints miss, by 2.002 ns in all
            fail hold/shift/FF: -0.074181 ns (at least 0), scan_in[14] to u_lane3/scan_in[2]; 21 of 11886 endpoints miss, by 0.4997 ns in all
    PASS  corners      11 of 11 items passed
+   FAIL  clocks       7 of 10 items passed
+           fail port_skew/func/SS/core_clk: 0.051342 ns (at most 0.04705), u_command.write_index_q$_SDFF_PN0_/CLK at 0.6281, mean 0.5768; 3 of 219 port registers over
+           fail slew/func/TT: 232.08 ps (at most 60), u_result.stage_q[2][58]$_DFF_P_/CLK; 21 of 4688 pins over
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          27 of 27 items passed
+   PASS  constrained  19 of 19 items passed
+   (signoff-top-1 again)
+   PASS  macros       19 of 19 items passed
+   PASS  routing      5 of 5 items passed
 
 Diagnosis
 ---------
@@ -68,6 +77,10 @@ Diagnosis
   hold by up to 516.3 ps, and scan inputs into the partitions hold by up to
   83.0 ps: see ``top-route-4.rst``. No stage of the top repairs hold in
   shift.
+- clocks: 21 of the result stream's stage registers see 232.1 ps of clock
+  slew at the typical corner: in this tree (before the gates were split by
+  tap) the stage gate drove registers over 400 um. Three port registers lie
+  4.2 ps beyond the port skew limit.
 - electrical: 37 pins over the 320 ps slew limit at the slow corner, the
   worst 464.3 ps; the flow's final report had counted 37 as well, and
   repair after global route had left 22.

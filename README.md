@@ -33,7 +33,8 @@ That database misses in several ways, each listed in `signoff/pending`:
 the tree stage had hung 13 of the 15 memories' clocks on gated leaves, so
 equiv, rtl and gatesim fail and power and ir cannot run; func setup is
 -35.0 ps and hold -43.0 ps; shift output hold is -516.3 ps on the
-partitions' lane-chain ports; 37 pins break the slew limit; and the own
+partitions' lane-chain ports; 37 pins break the slew limit, and 21 clock pins
+the clock slew limit; and the own
 clock-tree check reads 750.8 ps of insertion and 171.4 ps of skew. The
 tree stage has since been fixed and reaches 530.3 ps and 86.4 ps on the
 placement estimate with the memories on ungated leaves (run top-cts-10),
