@@ -312,12 +312,12 @@ memories' typical-only views, so they are estimates.
    * - signoff-top-1, signoff-top-1t
      - rxc_top
      - 8fe9966
-     - sign-off of top-route-4 (drc not finished; equiv, rtl, gatesim, crossings, slack, clocks, electrical fail; power, ir error)
+     - sign-off of top-route-4 (SIGNOFF FAIL: gatesim, equiv, rtl, crossings, power, ir, drc, slack, clocks, electrical, record)
      - -35.0
      - -4,598
      - -28.3 / -43.0
      - 0
-     - drc not finished
+     - 1 (drc, M8.S.5)
      - 23,047
      - 
      - ``signoff-top-1.rst``

@@ -4,9 +4,9 @@ rxc_top sign-off 1: the first whole run, on run top-route-4
 Run signoff-top-1 is ``signoff run signoff/rxc_top.toml -j 6`` on the final
 database, netlist and GDS of run top-route-4 (flow of commit cd8fd5b, the
 sign-off configuration of commit c4db3d4), with the partition's run
-signoff-lane-5 beside it. Its drc check was still running when this record
-was written, so the run's own verdict was not seen; the layout and timing
-checks were therefore also run on their own, with the same configuration
+signoff-lane-5 beside it. Its drc check ran on 270 windows for 95 minutes,
+so the layout and timing checks were also run on their own, with the same
+configuration
 (``signoff run --only placement,macros,routing,power,ir,corners,parasitics,
 slack,clocks,electrical,sdc,constrained,exceptions,levels,goals``, run
 signoff-top-1t, its own folder). Lines as the tool printed them::
@@ -52,6 +52,17 @@ signoff-top-1t, its own folder). Lines as the tool printed them::
    (signoff-top-1 again)
    PASS  macros       19 of 19 items passed
    PASS  routing      5 of 5 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/M8.S.5: 1 of 'Min. spacing between two M8' edges, when one of the edges is >= 80 nm and < 120 nm : 80nm' at (646.57, 143.00) in rxc_top; stock blocks have none
+           note: the deck ran on 270 of the die's 1350 windows; --seed draws others
+           note: 204028 markers lie in 18 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for rxc_top: run once with --record, and commit it
+   SIGNOFF FAIL rxc_top (not signed off): 19 passed; failed: gatesim, equiv, rtl, crossings, power, ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+The checks of signoff-top-1t gave the same lines as those of signoff-top-1.
 
 Diagnosis
 ---------
@@ -81,6 +92,10 @@ Diagnosis
   slew at the typical corner: in this tree (before the gates were split by
   tap) the stage gate drove registers over 400 um. Three port registers lie
   4.2 ps beyond the port skew limit.
+- drc: one M8 spacing marker in the top's grid, at (646.57, 143.00) um,
+  not yet read against the grid's M8 straps; the deck ran on a fifth of
+  the die's windows.
+- record: the top has no row in ``runs/signoff.csv`` yet.
 - electrical: 37 pins over the 320 ps slew limit at the slow corner, the
   worst 464.3 ps; the flow's final report had counted 37 as well, and
   repair after global route had left 22.

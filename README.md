@@ -26,15 +26,15 @@ partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
 the database of the ECO round lane-eco-2); `make signoff` from a clean
 checkout gave the same verdict and the same figures (run make-signoff-1).
 The top `rxc_top` has its first routed layout and GDS (run top-route-4),
-and its first whole `signoff run` in both modes (run signoff-top-1) ran on
-it; its drc check had not finished when these figures were taken, and its
-layout and timing checks were also run on their own (signoff-top-1t).
+and its first whole `signoff run` in both modes (run signoff-top-1) gives
+**SIGNOFF FAIL**, with 19 checks passed and gatesim, equiv, rtl,
+crossings, power, ir, drc, slack, clocks, electrical and record failed.
 That database misses in several ways, each listed in `signoff/pending`:
 the tree stage had hung 13 of the 15 memories' clocks on gated leaves, so
 equiv, rtl and gatesim fail and power and ir cannot run; func setup is
 -35.0 ps and hold -43.0 ps; shift output hold is -516.3 ps on the
 partitions' lane-chain ports; 37 pins break the slew limit, and 21 clock pins
-the clock slew limit; and the own
+the clock slew limit; drc finds one M8 spacing marker in the grid; and the own
 clock-tree check reads 750.8 ps of insertion and 171.4 ps of skew. The
 tree stage has since been fixed and reaches 530.3 ps and 86.4 ps on the
 placement estimate with the memories on ungated leaves (run top-cts-10),
@@ -80,8 +80,7 @@ review finding or a failing test, named in its commit.
 ## Open items
 
 - The top has no database that passes. Run top-route-4's misses are in
-  `signoff/pending` and `runs/signoff-top-1.rst`; its drc check had not
-  finished. The next pass needs the fixed tree (commit 80b41c1) routed,
+  `signoff/pending` and `runs/signoff-top-1.rst`. The next pass needs the fixed tree (commit 80b41c1) routed,
   then a shift-mode hold repair at the top and a clock buffer chain on the
   scan clock's way to the root mux (neither written yet), and a look at
   the 37 slew violations and the hold from the top's scan inputs into the
