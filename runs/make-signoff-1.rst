@@ -24,6 +24,6 @@ floorplan 52 s, grid 101 s, placement 566 s, tree 321 s, global route 182 s,
 detailed route 2,383 s, final 388 s, ECO round 1,239 s, final again 414 s;
 about 2 h 20 min from start to the judged sign-off.
 
-The run was stopped by hand when it reached the top's placement, since the
+The run was stopped when it reached the top's placement, since the
 top's flow of that commit had been replaced (``top-grt-1.rst``); the top's
 steps of ``make signoff`` have not yet run from a clean checkout.

@@ -1,7 +1,7 @@
 rxc_top clock tree 6 to 9: the result stream's stage gate
 =========================================================
 
-Runs top-cts-6 to top-cts-9 ran the tree stage alone, by hand, on the
+Runs top-cts-6 to top-cts-9 ran the tree stage alone, outside make, on the
 placement of run top-route-4 (``4_place.odb``), each with one more change,
 to bring the tree under the specification's 600 ps of insertion and 100 ps
 of skew at the slow corner. Figures are from each run's ``5_cts.rpt`` after

@@ -27,11 +27,13 @@ repair here was judged on the rerouted nets, and the stage's gate (setup at
 least -30 ps, hold at least -10 ps) passed. Hold repair placed 3,352 delay
 cells.
 
-Detailed routing was started and stopped by hand in its first iteration,
+Detailed routing was started and then stopped in its first iteration,
 after 15 minutes, to give its cores to the detailed route of run
 top-route-4, which was an hour ahead: the two together asked for 16 threads
 on 15 cores, and run top-route-4's router had needed 47 minutes for its
 second iteration (8,469 markers after the first, 1,798 after the second,
 1,389 after the third). Run top-route-5 was resumed from its saved
 ``5_1_grt.odb`` with ``make top-route`` once run top-route-4's router had
-ended.
+ended, and stopped again in its first iteration when run signoff-top-1
+showed that its tree, like run top-route-4's, hangs the memories on gated
+leaves (``top-cts-6.rst``, run top-cts-10).
