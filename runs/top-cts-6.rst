@@ -95,3 +95,18 @@ stage alone on run top-route-4's placement::
 
 Run top-route-5's tree has the same fault; it was stopped in its detailed
 route.
+
+Run top-route-6
+---------------
+
+Run top-route-6 took the tree stage of commit 80b41c1 (its tree equals run
+top-cts-10) through the global-route stage, in run top-route-5's build
+folder, on the same placement. From the stage's log::
+
+   global route: setup slow -130.9 ps, hold slow 19.3 ps, fast -13.9 ps, slew violations 68
+   global route again: setup slow -83.5 ps, hold slow 20.3 ps, fast 0.6 ps     (after repair_design)
+   global route again: setup slow -14.0 ps, hold slow 20.3 ps, fast 0.6 ps     (after repair_timing)
+   global route again: setup slow -14.0 ps, hold slow 20.3 ps, fast 0.6 ps     (after a second repair_timing)
+   global route again: setup slow -14.0 ps, hold slow 25.1 ps, fast 9.3 ps     (after hold repair)
+
+Its detailed route, final stage and sign-off have not been run.

@@ -37,8 +37,9 @@ partitions' lane-chain ports; 37 pins break the slew limit, and 21 clock pins
 the clock slew limit; drc finds one M8 spacing marker in the grid; and the own
 clock-tree check reads 750.8 ps of insertion and 171.4 ps of skew. The
 tree stage has since been fixed and reaches 530.3 ps and 86.4 ps on the
-placement estimate with the memories on ungated leaves (run top-cts-10),
-but no layout has been routed with it. Before that run the floorplan was
+placement estimate with the memories on ungated leaves (run top-cts-10);
+taken through global route and repair (run top-route-6) it reads -14.0 ps
+setup and +9.3 ps hold, but it has not been routed in detail. Before that run the floorplan was
 changed: the channel above the partitions is now 21.6 um and every memory
 stands on the M4 tracks, so global routing clears in seconds and the
 detailed router ends with no marker.
