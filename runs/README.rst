@@ -347,5 +347,18 @@ memories' typical-only views, so they are estimates.
      - 67,518.7
      - ``top-route-5.rst``
 
+   * - top-cts-10, top-route-6
+     - rxc_top
+     - 8fe9966
+     - clock tree with memories on ungated leaves, then global route and repair (flow of commit 80b41c1)
+     - -14.0
+     - 
+     - +25.1 / +9.3
+     - 0
+     - not routed
+     - 
+     - 
+     - ``top-cts-6.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.
