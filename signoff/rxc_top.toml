@@ -42,9 +42,9 @@ reason = "each partition takes its resets raw and synchronizes them inside, in e
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "lane_rst_n*"]
+from = ["core_rst_n"]
 modes = ["func"]
-reason = "outside resets, asserted at a reset synchronizer in each domain"
+reason = "the outside core reset, asserted at the top's own reset synchronizer in the core domain; the lane resets reach only the partitions, under the entry above"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
