@@ -1,7 +1,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 set ::clock_tree_built 1
-load_top $top_build/5_route.odb
+load_top $top_build/5_eco.odb
 
 # fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
