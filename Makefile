@@ -11,7 +11,7 @@ help:
 	@echo "make lane-abstract partition LEF and timing views from its routed database"
 	@echo "make top-place     top through placement, on the partition's abstract"
 	@echo "make top-grt       top through its clock tree and global route with repair"
-	@echo "make top-gds       top through detailed route, ECO rounds in func and shift, final stage and GDS"
+	@echo "make top-gds       top through shift hold repair, detailed route, final stage and GDS (TOP_ROUTED=5_eco: with the ECO round)"
 	@echo "make signoff       both levels to GDS, signoff run at each, then the own checks"
 	@echo "make cases         write the bench cases again from the reference model"
 

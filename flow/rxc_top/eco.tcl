@@ -2,7 +2,12 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 
 # The ECO round on the routed top, in two sessions, since a session holds
-# one mode's constraints:
+# one mode's constraints. It is not part of the default chain: a detailed
+# route after it took the whole top again (its first iteration ran 95
+# minutes on four threads on run top-route-4's layout, 20,342 markers),
+# since the global route that legalisation opens reroutes every net. The
+# shift hold repair that it carries runs before detailed routing instead
+# (grt_shift.tcl). The final stage takes its result with TOP_ROUTED=5_eco.
 #   TOP_ECO_STEP=func   reads the routed database and its extraction
 #                       (extract.tcl, a session of its own), repairs slew,
 #                       setup and hold in func, legalises, takes the wires
@@ -63,58 +68,8 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The grid stage leaves, between the grids of corner-turn slots 1 and 2 of
-# lanes 1 and 3, a VDD and a VSS M8 strip 0.1 um wide and 60 nm apart where
-# a memory grid's M7 stub meets an M9 strap; sign-off's deck marks the
-# pair (M8.S.5, 80 nm, run signoff-top-1). The mesh's M8 straps are 1.6 um
-# wide. The VDD strip of each pair goes, with the vias that lie on it: its
-# M7 stub stays joined to an M6 strap below. The VSS strip stays, since
-# the cell rows between the slots reach VSS through it alone (removing it
-# left their rail stacks unconnected, PSM-0038); the supply check below
-# fails on any shape that the removal cuts off.
-proc remove_thin_m8_strips {nets width} {
-  set width [um $width]
-  set removed 0
-  foreach name $nets {
-    set net [[ord::get_db_block] findNet $name]
-    foreach swire [$net getSWires] {
-      set strips {}
-      set doomed {}
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"
-            && min([$box getDX], [$box getDY]) < $width} {
-          lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-          lappend doomed $box
-        }
-      }
-      foreach box [$swire getWires] {
-        if {![$box isVia]} {
-          continue
-        }
-        foreach strip $strips {
-          lassign $strip x0 y0 x1 y1
-          if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
-            lappend doomed $box
-            break
-          }
-        }
-      }
-      foreach box $doomed {
-        odb::dbSBox_destroy $box
-      }
-      incr removed [llength $strips]
-      if {[llength $strips]} {
-        puts "eco: $name: [llength $strips] M8 strips and [expr {[llength $doomed] - [llength $strips]}] vias on them removed"
-      }
-    }
-  }
-  return $removed
-}
-
 global_route -start_incremental
 if {$step eq "func"} {
-  remove_thin_m8_strips VDD 1.6
-  check_supplies_or_fail {VDD VSS}
   # Slew first (37 pins over the limit in run signoff-top-1), then setup,
   # then hold. The held scan controls are freed for repair_design, as in
   # the global-route stage, so that their trees are sized as well.

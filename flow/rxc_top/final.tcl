@@ -1,7 +1,8 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 set ::clock_tree_built 1
-load_top $top_build/5_eco.odb
+# the routed database, or the ECO round's (TOP_ROUTED=5_eco)
+load_top $top_build/$::env(TOP_ROUTED).odb
 
 # fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

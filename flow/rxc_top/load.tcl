@@ -107,3 +107,51 @@ proc repair_hold_with_delay_cells {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
 }
+
+# pdngen leaves, between the grids of corner-turn slots 1 and 2 of lanes 1
+# and 3, a VDD and a VSS M8 strip 0.1 um wide and 60 nm apart where a
+# memory grid's M7 stub meets an M9 strap; sign-off's deck marks the pair
+# (M8.S.5, 80 nm, run signoff-top-1). The mesh's M8 straps are 1.6 um
+# wide. The VDD strip of each pair goes, with the vias that lie on it: its
+# M7 stub stays joined to an M6 strap below. The VSS strip stays, since
+# the cell rows between the slots reach VSS through it alone (removing it
+# left their rail stacks unconnected, PSM-0038); the grid checks after it
+# fail on any shape that the removal cuts off.
+proc remove_thin_m8_strips {nets width} {
+  set width [um $width]
+  set removed 0
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    foreach swire [$net getSWires] {
+      set strips {}
+      set doomed {}
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"
+            && min([$box getDX], [$box getDY]) < $width} {
+          lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend doomed $box
+        }
+      }
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        foreach strip $strips {
+          lassign $strip x0 y0 x1 y1
+          if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            lappend doomed $box
+            break
+          }
+        }
+      }
+      foreach box $doomed {
+        odb::dbSBox_destroy $box
+      }
+      incr removed [llength $strips]
+      if {[llength $strips]} {
+        puts "grid: $name: [llength $strips] M8 strips and [expr {[llength $doomed] - [llength $strips]}] vias on them removed"
+      }
+    }
+  }
+  return $removed
+}

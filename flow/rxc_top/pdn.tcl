@@ -66,6 +66,7 @@ pdngen
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
+remove_thin_m8_strips VDD 1.6
 
 # checks: every supply pin on a net, every net joined to the mesh
 set loose [unconnected_supply_pins]

@@ -1,13 +1,13 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 set ::clock_tree_built 1
-load_top $top_build/5_1_grt.odb
+load_top $top_build/5_2_grt_shift.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set report $top_build/5_route.rpt
 close [open $report w]
 
-# The global-route stage leaves its routes in the database as guides.
+# The shift hold stage leaves its global routes in the database as guides.
 
 # detailed route
 set violations $top_build/5_route_drc.rpt

@@ -29,7 +29,7 @@ top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \
    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
   $(top_build)/$(3).odb flow/rxc_top/$(1).tcl $(top_common) $(top_sdc) $(top_lane_views) $(4)
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco-func top-eco top-final top-gds
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-grt-shift top-route top-eco-func top-eco top-final top-gds
 
 top-standin:
 	@flow/common/run_when_changed.sh $(top_build)/standin/rxc_lane.lef \
@@ -67,11 +67,18 @@ top-cts: top-place
 top-grt: top-cts
 	@$(call top_stage,grt,5_1_grt,5_cts,flow/rxc_top/clocks.tcl,$(top_route_threads))
 
-top-route: top-grt
-	@$(call top_stage,route,5_route,5_1_grt,flow/rxc_top/clocks.tcl,$(top_route_threads))
+# hold repair in shift, before detailed routing
+top-grt-shift: top-grt
+	@$(call top_stage,grt_shift,5_2_grt_shift,5_1_grt,flow/rxc_top/clocks.tcl flow/rxc_top/shift.sdc,$(top_route_threads))
+
+top-route: top-grt-shift
+	@$(call top_stage,route,5_route,5_2_grt_shift,flow/rxc_top/clocks.tcl,$(top_route_threads))
 
 # The ECO round on the routed layout (eco.tcl): a func step on the layout's
-# own extraction, then a shift step that routes the changed nets of both
+# own extraction, then a shift step that routes the changed nets of both.
+# It is not in the default chain (see eco.tcl); the final stage takes its
+# result with TOP_ROUTED=5_eco.
+TOP_ROUTED ?= 5_route
 top_eco_run = TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
    $(subst -threads $(top_threads),-threads $(top_route_threads),$(top_openroad)) -log $(top_build)/$(3).log flow/rxc_top/eco.tcl
 top_eco_deps = flow/rxc_top/eco.tcl flow/rxc_top/clocks.tcl $(top_common) $(top_lane_views)
@@ -89,15 +96,15 @@ top-eco: top-eco-func
 	  $(top_build)/5_eco_func.odb flow/rxc_top/shift.sdc $(top_eco_deps)
 
 # final layout with its reports in both modes
-top-final: top-eco
+top-final: $(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)
 	@flow/common/run_when_changed.sh $(top_build)/6_final.odb \
-	  "TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+	  "TOP_ROUTED=$(TOP_ROUTED) TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
 	   $(top_openroad) -log $(top_build)/6_final.log flow/rxc_top/final.tcl \
 	   && TOP_MODE=shift TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
 	   $(top_openroad) -log $(top_build)/6_final_shift.log flow/rxc_top/mode_report.tcl \
 	   && PICTURE_ODB=$(top_build)/6_final.odb PICTURE_PNG=$(CURDIR)/$(top_build)/6_final.png PICTURE_ROUTING=1 \
 	   QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
-	  $(top_build)/5_eco.odb flow/rxc_top/final.tcl flow/rxc_top/mode_report.tcl flow/rxc_top/clocks.tcl \
+	  $(top_build)/$(TOP_ROUTED).odb flow/rxc_top/final.tcl flow/rxc_top/mode_report.tcl flow/rxc_top/clocks.tcl \
 	  $(top_common) flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_lane_views)
 
 # GDS of the final layout with the partition's and the cells' layouts merged
