@@ -2,6 +2,18 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 load_top $top_build/4_place.odb
 
+# The tree is balanced on the placement's estimate, with a clock wire
+# capacitance fitted to the extraction of run top-route-7: on its final
+# database, against its extracted arrivals at the slow corner, the kit's
+# M5 values (19.3 ohm/um, 0.172 fF/um) put the top's registers 45.0 ps late
+# on average (memories 45.7 ps) and 0.120 fF/um puts them 0.2 ps early
+# (rms 3.8 ps, memories 2.8 ps late); other pairs tried were 0.147 and
+# 0.100 fF/um, and 12.5 and 8.0 ohm/um. The partitions' pins are reached
+# 58.0 ps later extracted than on this estimate, so that much is added to
+# their estimated arrival below (lane_pin_lag).
+set_wire_rc -clock -resistance 0.0193 -capacitance 0.120
+set lane_pin_lag 58.0
+
 set block [ord::get_db_block]
 set tree_buffer BUFx12f_ASAP7_75t_L
 set stub_buffer BUFx4_ASAP7_75t_L
@@ -430,7 +442,7 @@ foreach pair [lrange $ranked 0 9] {
   puts "clock: last stage [[lindex $pair 0] getName] mean [format %.1f [lindex $pair 1]] ps"
 }
 set lane_insertion [lane_insertion_ps slow]
-set lane_arrival [mean_of [dict get [core_clock_arrivals slow] lane]]
+set lane_arrival [expr {[mean_of [dict get [core_clock_arrivals slow] lane]] + $lane_pin_lag}]
 set wanted [expr {$latest - $window / 2 - ([lindex $lane_insertion 0] + [lindex $lane_insertion 1]) / 2}]
 set count [expr {int(round(($wanted - $lane_arrival) / $step))}]
 if {$count > 0} {
