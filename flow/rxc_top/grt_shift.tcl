@@ -37,11 +37,17 @@ report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -sort_by_s
 set before "hold slow WNS [scene_slack slow min] ps, fast WNS [scene_slack fast min] ps, setup slow WNS [scene_slack slow max] ps"
 puts "shift: before repair, $before"
 
-global_route -start_incremental
-repair_hold_with_delay_cells 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $top_build/5_2_grt_shift_incremental.rpt
-estimate_parasitics -global_routing
+# Two rounds: the reroute after the first moves some nets, and on run
+# top-route-8's route the first round alone left -4.7 ps at the fast corner
+# (100 delay cells for 103 endpoints).
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_hold_with_delay_cells 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $top_build/5_2_grt_shift_incremental.rpt
+  estimate_parasitics -global_routing
+  puts "shift: round $round, hold slow WNS [scene_slack slow min] ps, fast WNS [scene_slack fast min] ps"
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
