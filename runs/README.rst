@@ -360,5 +360,31 @@ memories' typical-only views, so they are estimates.
      - 
      - ``top-cts-6.rst``
 
+   * - top-route-7
+     - rxc_top
+     - 8fe9966
+     - final, extracted (flow of commit 613ab3d; func; shift hold -417.2 / -271.0; cells without the 1,960,257 fillers)
+     - -39.2
+     - -4,008.8
+     - -41.5 / -56.8
+     - 0
+     - 0
+     - 22,543
+     - 
+     - ``top-route-7.rst``
+
+   * - signoff-top-2
+     - rxc_top
+     - 8fe9966
+     - whole sign-off run on top-route-7 (SIGNOFF FAIL: 20 passed, 6 failed on stale pending rows, 4 open)
+     - -39.2
+     - 
+     - -52.6 (fast)
+     - 
+     - 1 (deck)
+     - 
+     - 
+     - ``signoff-top-2.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

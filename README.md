@@ -12,7 +12,7 @@ and the result stream. The core clock is 1.0625 GHz (941 ps).
 
 ![rxc_lane routed](runs/img/rxc_lane_route.png)
 
-![rxc_top routed, run top-route-4](runs/img/rxc_top_route.png)
+![rxc_top routed, run top-route-7](runs/img/rxc_top_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the chip's integration notes in
@@ -25,24 +25,25 @@ partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
 `signoff run` in both modes gives **SIGNOFF PASS** (run signoff-lane-5, on
 the database of the ECO round lane-eco-2); `make signoff` from a clean
 checkout gave the same verdict and the same figures (run make-signoff-1).
-The top `rxc_top` has its first routed layout and GDS (run top-route-4),
-and its first whole `signoff run` in both modes (run signoff-top-1) gives
-**SIGNOFF FAIL**, with 19 checks passed and gatesim, equiv, rtl,
-crossings, power, ir, drc, slack, clocks, electrical and record failed.
-That database misses in several ways, each listed in `signoff/pending`:
-the tree stage had hung 13 of the 15 memories' clocks on gated leaves, so
-equiv, rtl and gatesim fail and power and ir cannot run; func setup is
--35.0 ps and hold -43.0 ps; shift output hold is -516.3 ps on the
-partitions' lane-chain ports; 37 pins break the slew limit, and 21 clock pins
-the clock slew limit; drc finds one M8 spacing marker in the grid; and the own
-clock-tree check reads 750.8 ps of insertion and 171.4 ps of skew. The
-tree stage has since been fixed and reaches 530.3 ps and 86.4 ps on the
-placement estimate with the memories on ungated leaves (run top-cts-10);
-taken through global route and repair (run top-route-6) it reads -14.0 ps
-setup and +9.3 ps hold, but it has not been routed in detail. Before that run the floorplan was
-changed: the channel above the partitions is now 21.6 um and every memory
-stands on the M4 tracks, so global routing clears in seconds and the
-detailed router ends with no marker.
+The top `rxc_top` is routed, filled and streamed to GDS with its fixed
+clock tree (run top-route-7), and its whole `signoff run` in both modes
+(run signoff-top-2) gives **SIGNOFF FAIL**: 20 checks passed, including
+equiv, rtl, gatesim, power (147.86 mW), crossings, clocks, lvs and grid;
+six failed only because their pending rows had no miss left under them,
+and those rows are now removed; four stay open, each listed in
+`signoff/pending`: slack (func setup -39.2 ps, func hold -52.6 ps, shift
+output hold -416.6 ps), electrical (41 pins over the slew limit), ir
+(2.54% and 2.88% against 2.0%) and drc (one M8 spacing marker in the top's
+grid). No run has yet shown the verdict with the reduced pending list.
+Once extracted, the top's tree reads 606.5 ps of insertion and 173.7 ps of
+skew, where the estimates had read 547.3 ps and 97.4 ps: the estimate
+made the spines too slow and the paths into the partitions too fast.
+Three changes have since been committed and not yet taken through
+detailed routing: the tree is balanced on a clock wire capacitance fitted
+to that extraction (commit 07dd584), hold is repaired in shift before
+detailed routing (commits 9fe9b1c and 675b2ff), and the grid stage removes
+the M8 strip that the drc check marks (commit 9fe9b1c). A rebuild with them
+(run top-route-8) was in detailed routing when these figures were written.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
@@ -50,7 +51,9 @@ used the flow of commit 1e78595 with the ECO stage of commit 37a8d01, and
 make-signoff-1 the files of commit 7227ccd; the bench figures are from
 signoff-lane-5. The top's runs top-route-4 and signoff-top-1 used the flow
 of commit cd8fd5b, runs top-cts-6 to top-cts-9 and top-route-5 that of
-commit f0a1e86, and run top-cts-10 that of commit 80b41c1.
+commit f0a1e86, and run top-cts-10 that of commit 80b41c1. Runs
+top-route-7 and signoff-top-2 used the flow and configuration of commit
+613ab3d.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -60,12 +63,12 @@ commit f0a1e86, and run top-cts-10 that of commit 80b41c1.
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | -35.0 ps setup, -43.0 ps hold (func), -516.3 ps output hold (shift); flat across the levels -200.4 ps setup, -853.5 ps hold | signoff-top-1, `check_flat_timing.py` on it |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 750.8 ps, 171.4 ps at the slow corner (routed, extracted); the fixed tree before routing: 530.3 ps, 86.4 ps | `check_clock_tree.py` on signoff-top-1, top-cts-10 |
+| setup and hold, rxc_top | at least 0 | -39.2 ps setup, -52.6 ps hold (func), -416.6 ps output hold (shift); flat across the levels -83.8 ps setup, -741.5 ps hold | signoff-top-2, `check_flat_timing.py` on it |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 606.5 ps, 173.7 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-2 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top) | lane-final-4, `check_cell_mix.py` on top-route-4 |
-| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); the top's could not run (its workload fails on the final netlist) | signoff-lane-5, signoff-top-1t |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top) | lane-final-4, `check_cell_mix.py` on top-route-7 |
+| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 2.54% VDD, 2.88% VSS (rxc_top) | signoff-lane-5, signoff-top-2 |
 | scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-route-4 and lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
@@ -80,27 +83,32 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- The top has no database that passes. Run top-route-4's misses are in
-  `signoff/pending` and `runs/signoff-top-1.rst`. The next pass needs the fixed tree (commit 80b41c1) routed,
-  then a shift-mode hold repair at the top and a clock buffer chain on the
-  scan clock's way to the root mux (neither written yet), and a look at
-  the 37 slew violations and the hold from the top's scan inputs into the
-  partitions. Run top-route-5 (commit f0a1e86) was stopped in its detailed
-  route, since its tree has the memory clock fault.
+- The top has no database that passes. Run signoff-top-2's open checks
+  (slack, electrical, ir, drc) and the own checks' misses (flat timing,
+  clock tree) are in `signoff/pending` and `runs/signoff-top-2.rst`. The
+  next pass is run top-route-8 (the tree fitted to the extraction, shift
+  hold repair before routing, the grid's M8 fix), then its extracted
+  figures, the 41 slew violations, and the grid over the corner-turn
+  memories for the drop.
+- The top's ECO round (`flow/rxc_top/eco.tcl`, `TOP_ROUTED=5_eco`) is an
+  option and not in the default chain: on run top-route-4's layout its
+  detailed route took the whole top again (95 minutes of first iteration on
+  four threads, 20,342 markers) and was stopped, so no ECO'd top exists.
+- The tree fit (clock wire capacitance 0.120 fF/um and a 58 ps lag of the
+  partitions' pins) rests on one layout; signal wires read 10.6% more
+  capacitance extracted than estimated, which the flow does not yet
+  correct, so setup falls after routing (-14.0 ps on the global route's
+  estimate, -39.2 ps extracted, run top-route-7).
 - In shift mode each partition's lane side is clocked from its
   `lane_rclk` port and its core side through the top's tree, so flat
   timing times the Gray pointers' synchronizers inside the partitions as
-  one domain with about a nanosecond of skew (-853.5 ps of hold at the slow
-  corner). The partition's own run does not see this.
+  one domain with about a nanosecond of skew (-741.5 ps of hold at the slow
+  corner, run signoff-top-2). The partition's own run does not see this.
 - `make signoff` has run from a clean checkout through the partition's
   steps (run make-signoff-1); its top steps have not, since the top's flow
   changed after that commit.
-- The top's tree copies a clock gate for each spine tap that its registers
-  lie under (run top-cts-7); sign-off's equivalence check has not yet judged
-  a netlist with such copies, since run top-route-4 predates them.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
-  one M6 pair a band period. The top's drop, with its bump feed points, has
-  not been computed.
+  one M6 pair a band period. The top's drop is over its limit (above).
 - The partition's `core_clk` insertion (273.5 ps at the slow corner, run lane-final-4) is above
   the 250 ps aimed at for the partition's share of the 600 ps budget; the
   gated branches set it. The top's tree still meets 600 ps with it.
