@@ -14,7 +14,7 @@ repair gave the same figures as run top-route-6 (``5_1_grt.rpt``)::
 
 Detailed routing on eight threads ended with no marker after nine
 iterations (``DRT-0199``: 12557, 2064, 1678, 155, 15, 9, 1, 1, 0) in 9,979
-s; it shared the cores with the ECO trial below for most of that time.
+s; for most of that time the ECO trial below ran beside it.
 The final stage took 752 s and the GDS 60 s (271 MB).
 
 Final stage, extracted (``6_final.rpt``)::
