@@ -112,5 +112,5 @@ on this sign-off folder and the final databases:
   slow corner, 123.6 ps skew at the fast; the lane clocks 297.9 ps and
   27.7 ps at most (slow).
 - Gray buses: PASS. Cell mix: PASS (rxc_top 22,524 cells, SLVT 0.0%).
-- scan shift: see the run table; its result is recorded there when it
-  ended.
+- scan shift: SCAN PASS at both levels (the partition's 4 chains, 148 s;
+  the top's 18 chains through the partitions, 395 s).

@@ -69,7 +69,7 @@ top-route-7 and signoff-top-2 used the flow and configuration of commit
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
 | SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top) | lane-final-4, `check_cell_mix.py` on top-route-7 |
 | static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 2.54% VDD, 2.88% VSS (rxc_top) | signoff-lane-5, signoff-top-2 |
-| scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-route-4 and lane-final-4 |
+| scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-route-7 and lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
 The top's figures rest on the partition's timing views and on the memories'
