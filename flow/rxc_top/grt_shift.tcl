@@ -37,6 +37,31 @@ report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -sort_by_s
 set before "hold slow WNS [scene_slack slow min] ps, fast WNS [scene_slack fast min] ps, setup slow WNS [scene_slack slow max] ps"
 puts "shift: before repair, $before"
 
+# The nets whose func setup slack can't pay for a delay cell (written by
+# func_critical.tcl from the same database) are dont_touch during the
+# repair, so that it delays the branches that func can spare.
+set block [ord::get_db_block]
+set held {}
+set file [open $::env(FUNC_CRITICAL)]
+foreach line [split [read $file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set net [$block findNet $line]
+  if {$net eq "NULL"} {
+    error "shift: func critical net $line is not in the database"
+  }
+  lappend held $net
+}
+close $file
+if {![llength $held]} {
+  error "shift: the list of func critical nets is empty"
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+puts "shift: [llength $held] func critical nets held during hold repair"
+
 # Two rounds: the reroute after the first moves some nets, and on run
 # top-route-8's route the first round alone left -4.7 ps at the fast corner
 # (100 delay cells for 103 endpoints).
@@ -48,6 +73,9 @@ foreach round {1 2} {
   global_route -end_incremental -congestion_report_file $top_build/5_2_grt_shift_incremental.rpt
   estimate_parasitics -global_routing
   puts "shift: round $round, hold slow WNS [scene_slack slow min] ps, fast WNS [scene_slack fast min] ps"
+}
+foreach net $held {
+  $net setDoNotTouch 0
 }
 optimize_mirroring
 check_placement -verbose

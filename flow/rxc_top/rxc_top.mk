@@ -16,14 +16,18 @@ top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top_openroad := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(top_threads)
 # routing, most of the top's time, runs on eight threads, pinned like the rest
 top_route_threads := 8
+# detailed routing alone, three hours on eight threads (run top-route-8),
+# takes fourteen, with one core left to the rest of the machine
+top_detail_route_threads := 14
 top_common := $(sort $(wildcard flow/common/*.tcl)) flow/rxc_top/load.tcl
 # the stages read the func constraints only
 top_sdc := flow/rxc_top/func.sdc
 
 # one openroad stage, its log, report and picture beside its database;
-# a fifth argument gives the stage another thread count
+# a fifth argument gives the stage another thread count, and a sixth a
+# command to run ahead of it
 top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \
-  "TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+  "$(6)TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
    $(if $(5),$(subst -threads $(top_threads),-threads $(5),$(top_openroad)),$(top_openroad)) -log $(top_build)/$(2).log flow/rxc_top/$(1).tcl \
    && PICTURE_ODB=$(top_build)/$(2).odb PICTURE_PNG=$(CURDIR)/$(top_build)/$(2).png \
    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
@@ -68,11 +72,15 @@ top-grt: top-cts
 	@$(call top_stage,grt,5_1_grt,5_cts,flow/rxc_top/clocks.tcl,$(top_route_threads))
 
 # hold repair in shift, before detailed routing
+# (func_critical.tcl first lists the nets that func setup can't spare)
 top-grt-shift: top-grt
-	@$(call top_stage,grt_shift,5_2_grt_shift,5_1_grt,flow/rxc_top/clocks.tcl flow/rxc_top/shift.sdc,$(top_route_threads))
+	@$(call top_stage,grt_shift,5_2_grt_shift,5_1_grt,flow/rxc_top/clocks.tcl flow/rxc_top/shift.sdc flow/rxc_top/func_critical.tcl,$(top_route_threads),\
+	  TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) FUNC_CRITICAL=$(top_build)/5_2_func_critical.txt \
+	  $(subst -threads $(top_threads),-threads $(top_route_threads),$(top_openroad)) -log $(top_build)/5_2_func_critical.log flow/rxc_top/func_critical.tcl \
+	  && FUNC_CRITICAL=$(top_build)/5_2_func_critical.txt )
 
 top-route: top-grt-shift
-	@$(call top_stage,route,5_route,5_2_grt_shift,flow/rxc_top/clocks.tcl,$(top_route_threads))
+	@$(call top_stage,route,5_route,5_2_grt_shift,flow/rxc_top/clocks.tcl,$(top_detail_route_threads))
 
 # The ECO round on the routed layout (eco.tcl): a func step on the layout's
 # own extraction, then a shift step that routes the changed nets of both.
