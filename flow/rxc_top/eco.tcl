@@ -1,22 +1,24 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 
-# The ECO round on the routed top, in two sessions, since a session holds
-# one mode's constraints. It is not part of the default chain: a detailed
-# route after it took the whole top again (its first iteration ran 95
-# minutes on four threads on run top-route-4's layout, 20,342 markers),
-# since the global route that legalisation opens reroutes every net. The
-# shift hold repair that it carries runs before detailed routing instead
-# (grt_shift.tcl). The final stage takes its result with TOP_ROUTED=5_eco.
-#   TOP_ECO_STEP=func   reads the routed database and its extraction
-#                       (extract.tcl, a session of its own), repairs slew,
-#                       setup and hold in func, legalises, takes the wires
-#                       off every changed net and writes TOP_ECO_OUT.
-#   TOP_ECO_STEP=shift  reads that database, repairs hold in shift on the
-#                       placement's estimate, takes the wires off the nets
-#                       that it changed, and routes all changed nets in
-#                       detail, once for both modes.
-# The final stage then reports both modes on a fresh extraction.
+# The ECO round on the routed top, in two steps, each in a session of its
+# own, since a session holds one mode's constraints. Both read the routed
+# database's extraction (extract.tcl, a session of its own), with one rule
+# set for every corner as the final stage makes it; nets that the func
+# step changed keep their old parasitics or none in the shift step.
+#   TOP_ECO_STEP=func   puts delay buffers ahead of the clock pins of top
+#                       registers that the tree clocks more than 95 ps before
+#                       the latest register, repairs slew, setup and hold in
+#                       func, and writes the nets that func setup can't spare
+#                       (FUNC_CRITICAL).
+#   TOP_ECO_STEP=shift  repairs hold in shift with those nets held dont_touch,
+#                       and routes every changed net of both steps in detail.
+# Each step places its new and resized cells while every other cell stays
+# locked, and takes the wires off the nets that changed. On run
+# top-route-4's layout an earlier form of this round, which let
+# legalisation move every cell, rerouted the whole top (95 minutes of first
+# iteration on four threads, 20,342 markers). The final stage takes the
+# result with TOP_ROUTED=5_eco.
 set ::clock_tree_built 1
 set step $::env(TOP_ECO_STEP)
 set input $top_build/$::env(TOP_ECO_IN).odb
@@ -35,23 +37,13 @@ set_asap7_wire_rc
 read_sdc_strictly $top_flow/$step.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-if {$step eq "func"} {
-  # the routed database's extraction, with one rule set for every corner
-  # as the final stage makes it
-  foreach corner {slow fast} {
-    read_spef -corner $corner $top_build/${output}.spef
-  }
-} else {
-  # The func step's changed nets have no wires and no extraction, so
-  # shift is judged on the placement's estimate for every net. Its misses
-  # lie on the scan ports' short nets, and the margin below covers the
-  # estimate's error there.
-  estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_build/$::env(TOP_ECO_SPEF).spef
 }
 
 set report $top_build/$output.rpt
 close [open $report w]
-write_timing_report $report "$step: before the ECO step ([expr {$step eq "func" ? "extracted" : "placement estimate"}])" 10
+write_timing_report $report "$step: before the ECO step (extracted)" 10
 report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -sort_by_slack \
   -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
 proc figures {} {
@@ -70,6 +62,37 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$step eq "func"} {
+  # The clock tree's skew limit is 100 ps at the slow corner across the top's
+  # registers and the partitions'. On run top-route-9 one register,
+  # u_window.entry_q[0][19], hung on a branch buffer of the tree rather than
+  # a leaf, and was clocked 26 ps before every other top register, which
+  # set the skew at 117.7 ps. A register more than 95 ps before the latest
+  # gets BUFx2 delay buffers ahead of its clock pin, up to three.
+  for {set round 1} {$round <= 3} {incr round} {
+    set arrivals [core_clock_arrivals slow]
+    lassign [lane_insertion_ps slow] inner_min inner_max
+    set latest [expr {[lindex [range_of [dict get $arrivals flop]] 1]}]
+    foreach pair [dict get $arrivals lane] {
+      set latest [expr {max($latest, [lindex $pair 1] + $inner_max)}]
+    }
+    set early {}
+    foreach pair [dict get $arrivals flop] {
+      if {[lindex $pair 1] < $latest - 95} {
+        lappend early $pair
+      }
+    }
+    puts "eco func: clock round $round, latest register [format %.1f $latest] ps, [llength $early] top registers more than 95 ps before it"
+    if {![llength $early]} {
+      break
+    }
+    foreach pair $early {
+      lassign $pair pin arrival
+      set name [string map {/ _ . _ [ _ ] _ $ _ \\ {}} [file dirname $pin]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name clk_skew_${round}_$name -net_name clk_skew_net_${round}_$name
+      puts "eco func: clock delay buffer $round ahead of $pin ([format %.1f $arrival] ps)"
+    }
+  }
   # Slew first (37 pins over the limit in run signoff-top-1), then setup,
   # then hold. The held scan controls are freed for repair_design, as in
   # the global-route stage, so that their trees are sized as well.
@@ -80,14 +103,48 @@ if {$step eq "func"} {
   repair_timing -setup -repair_tns 100
   repair_hold_with_delay_cells 10
 } else {
-  # In shift the partitions' lane chains leave through scan_out straight
-  # from their lane_rclk pins, which take scan_clk at the port, while the
-  # port budget counts from the mean arrival of scan_clk at the registers,
-  # about 590 ps later (run signoff-top-1): hold is repaired with delay
-  # cells, and setup in shift has microseconds to give.
-  repair_hold_with_delay_cells 20
+  # Hold in shift, with delay cells; setup in shift has microseconds to
+  # give. The nets that func setup can't spare, as the func step found
+  # them, are held, as in the shift stage before detailed routing.
+  set held {}
+  set file [open $::env(FUNC_CRITICAL)]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set net [$block findNet $line]
+    if {$net ne "NULL"} {
+      lappend held $net
+    }
+  }
+  close $file
+  if {![llength $held]} {
+    error "eco shift: no func critical net found"
+  }
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "eco shift: [llength $held] func critical nets held"
+  repair_hold_with_delay_cells 10
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+# Legalisation moves the new and resized cells only.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+      && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets of new, moved or resized cells lose their wires, so that the router
@@ -118,20 +175,45 @@ global_route -end_incremental -congestion_report_file $top_build/${output}_conge
 global_connect
 check_supplies_or_fail {VDD VSS}
 check_macros_or_fail
-estimate_parasitics -placement
-set after [figures]
-puts "eco $step: after, on the placement's estimate, $after"
 set file [open $report a]
 puts $file "\neco step $step: $moved cells new, moved or resized, [dict size $changed] nets to route again"
 puts $file "before: $before"
-puts $file "after, on the placement's estimate: $after"
 close $file
-write_timing_report $report "$step: after the ECO step (placement estimate)" 10
 
 if {$step eq "func"} {
+  # the nets whose func setup slack, on the extraction and the new cells'
+  # estimate, is below the slowest delay cell's 129 ps
+  set critical {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      error "eco func: [$net getName] has no timing net"
+    }
+    set worst ""
+    foreach pin [concat [get_pins -quiet -of_objects $sta_net -filter "direction == output"] \
+                   [get_ports -quiet -of_objects $sta_net -filter "direction == input"]] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < 1e20 && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst < 130} {
+      lappend critical [$net getName]
+    }
+  }
+  set file [open $::env(FUNC_CRITICAL) w]
+  puts $file "# nets with func setup slack below 130 ps at the slow corner, written by flow/rxc_top/eco.tcl (func step)"
+  foreach name [lsort $critical] {
+    puts $file $name
+  }
+  close $file
+  puts "eco func: [llength $critical] func critical nets written"
   write_db $top_build/$output.odb
 } else {
-  # detailed route of every changed net of both steps
+  # detailed route of the changed nets of both steps
   set violations $top_build/${output}_drc.rpt
   detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
   if {![file exists $violations]} {
