@@ -24,6 +24,12 @@ set step $::env(TOP_ECO_STEP)
 set input $top_build/$::env(TOP_ECO_IN).odb
 set output $::env(TOP_ECO_OUT)
 
+# SLVT joins the ECO's cells. On run top-route-11 the func setup misses all
+# lie on the wire-heavy paths from u_pass.current_slot[1] into partition
+# 2's mx_a pins (-74.7 ps extracted), whose cells are LVT already, and the
+# func step's repair with LVT and RVT took them only to -27.9 ps on its
+# estimate. The specification allows SLVT up to 25% of the cells.
+set top_vts {LVT RVT SLVT}
 read_asap7_libraries $top_vts {slow fast}
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(LANE_ABSTRACT)/rxc_lane_$corner.lib
@@ -32,6 +38,9 @@ foreach corner {slow fast} {
   }
 }
 read_db $input
+if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set_asap7_dont_use
 set_asap7_wire_rc
 read_sdc_strictly $top_flow/$step.sdc

@@ -1,6 +1,8 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 set ::clock_tree_built 1
+# the ECO round may use SLVT cells (eco.tcl)
+set top_vts {LVT RVT SLVT}
 # the routed database, or the ECO round's (TOP_ROUTED=5_eco)
 load_top $top_build/$::env(TOP_ROUTED).odb
 

@@ -3,6 +3,8 @@ source [file dirname [info script]]/clocks.tcl
 
 # the final layout in another mode, by its own constraints
 set ::clock_tree_built 1
+# the ECO round may use SLVT cells (eco.tcl)
+set top_vts {LVT RVT SLVT}
 set mode $::env(TOP_MODE)
 read_asap7_libraries $top_vts {slow fast}
 foreach corner {slow fast} {

@@ -121,10 +121,10 @@ top-final: $(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)
 top_platform := $(FLOW_HOME)/platforms/asap7
 top_lane_gds := build/flow/rxc_lane/6_final.gds
 top_lefs := $(top_platform)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R,$(top_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach vt,L R SL,$(top_platform)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach memory,fakeram_32x46 fakeram7_64x256 fakeram_256x64,$(top_platform)/lef/$(memory).lef) \
   $(top_lane_abstract)/rxc_lane.lef
-top_gds := $(foreach vt,L R,$(top_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(top_lane_gds)
+top_gds := $(foreach vt,L R SL,$(top_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(top_lane_gds)
 
 top-gds: top-final
 	@flow/common/run_when_changed.sh $(top_build)/6_final.gds \
