@@ -28,7 +28,14 @@ set output $::env(TOP_ECO_OUT)
 # lie on the wire-heavy paths from u_pass.current_slot[1] into partition
 # 2's mx_a pins (-74.7 ps extracted), whose cells are LVT already, and the
 # func step's repair with LVT and RVT took them only to -27.9 ps on its
-# estimate. The specification allows SLVT up to 25% of the cells.
+# estimate. The specification allows SLVT up to 25% of the cells. The
+# database and the SLVT layouts come first: a Liberty cell read before its
+# LEF master is marked dont_use (ORD-2056), and the repair then swapped no
+# cell to SLVT.
+read_db $input
+if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set top_vts {LVT RVT SLVT}
 read_asap7_libraries $top_vts {slow fast}
 foreach corner {slow fast} {
@@ -36,10 +43,6 @@ foreach corner {slow fast} {
   foreach memory $top_memories {
     read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$memory.lib
   }
-}
-read_db $input
-if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
-  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
 set_asap7_dont_use
 set_asap7_wire_rc
