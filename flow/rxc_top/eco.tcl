@@ -112,7 +112,10 @@ if {$step eq "func"} {
   unset_case_analysis $held
   repair_design -slew_margin 10
   set_case_analysis 0 $held
-  repair_timing -setup -repair_tns 100
+  # With SLVT, the first round stopped at +0.4 ps on the extraction with
+  # the new cells estimated (run top-route-11); the rerouted nets may read
+  # worse, so the repair aims 15 ps above zero.
+  repair_timing -setup -repair_tns 100 -setup_margin 15
   repair_hold_with_delay_cells 10
 } else {
   # Hold in shift, with delay cells; setup in shift has microseconds to
