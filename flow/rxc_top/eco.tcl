@@ -1,20 +1,29 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 
-# The ECO round on the routed top, in two steps, each in a session of its
-# own, since a session holds one mode's constraints. Both read the routed
-# database's extraction (extract.tcl, a session of its own), with one rule
-# set for every corner as the final stage makes it; nets that the func
-# step changed keep their old parasitics or none in the shift step.
+# The ECO round on the routed top, in sessions of its own, since a session
+# holds one mode's constraints. The repair steps read the routed database's
+# extraction (extract.tcl, a session of its own), with one rule set for
+# every corner as the final stage makes it; nets that an earlier step
+# changed keep their old parasitics or none.
 #   TOP_ECO_STEP=func   puts delay buffers ahead of the clock pins of top
 #                       registers that the tree clocks more than 95 ps before
 #                       the latest register, repairs slew, setup and hold in
-#                       func, and writes the nets that func setup can't spare
-#                       (FUNC_CRITICAL).
-#   TOP_ECO_STEP=shift  repairs hold in shift with those nets held dont_touch,
-#                       and routes every changed net of both steps in detail.
-# Each step places its new and resized cells while every other cell stays
-# locked, and takes the wires off the nets that changed. On run
+#                       func at the slow and fast corners, and writes the
+#                       nets that func setup can't spare (FUNC_CRITICAL).
+#   TOP_ECO_STEP=shift  repairs hold in shift at the one corner
+#                       TOP_ECO_CORNER, with those nets held dont_touch.
+#                       Sign-off loads one corner at a time, and the port
+#                       budgets count from the register nearest the mean
+#                       clock arrival at the corners loaded: on run
+#                       top-route-11, with slow and fast loaded, the flow
+#                       read +9.8 ps of shift hold at the slow corner where
+#                       sign-off read -5.6 ps, and sign-off's typical corner
+#                       missed by 11.7 ps. So shift runs a step for each of
+#                       the fast, typical and slow corners.
+#   TOP_ECO_STEP=route  routes the changed nets of every step in detail.
+# Each repair step places its new and resized cells while every other cell
+# stays locked, and takes the wires off the nets that changed. On run
 # top-route-4's layout an earlier form of this round, which let
 # legalisation move every cell, rerouted the whole top (95 minutes of first
 # iteration on four threads, 20,342 markers). The final stage takes the
@@ -23,213 +32,11 @@ set ::clock_tree_built 1
 set step $::env(TOP_ECO_STEP)
 set input $top_build/$::env(TOP_ECO_IN).odb
 set output $::env(TOP_ECO_OUT)
+set corners [expr {$step eq "shift" ? [list $::env(TOP_ECO_CORNER)] : {slow fast}}]
 
-# SLVT joins the ECO's cells. On run top-route-11 the func setup misses all
-# lie on the wire-heavy paths from u_pass.current_slot[1] into partition
-# 2's mx_a pins (-74.7 ps extracted), whose cells are LVT already, and the
-# func step's repair with LVT and RVT took them only to -27.9 ps on its
-# estimate. The specification allows SLVT up to 25% of the cells. The
-# database and the SLVT layouts come first: a Liberty cell read before its
-# LEF master is marked dont_use (ORD-2056), and the repair then swapped no
-# cell to SLVT.
-read_db $input
-if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
-  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-}
-set top_vts {LVT RVT SLVT}
-read_asap7_libraries $top_vts {slow fast}
-foreach corner {slow fast} {
-  read_liberty -corner $corner $::env(LANE_ABSTRACT)/rxc_lane_$corner.lib
-  foreach memory $top_memories {
-    read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$memory.lib
-  }
-}
-set_asap7_dont_use
-set_asap7_wire_rc
-read_sdc_strictly $top_flow/$step.sdc
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $top_build/$::env(TOP_ECO_SPEF).spef
-}
-
-set report $top_build/$output.rpt
-close [open $report w]
-write_timing_report $report "$step: before the ECO step (extracted)" 10
-report_checks -path_delay min -scenes {slow fast} -group_path_count 5 -sort_by_slack \
-  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
-proc figures {} {
-  return [format "setup slow WNS %s ps, hold slow WNS %s ps, fast WNS %s ps, slew violations %d, capacitance violations %d" \
-    [scene_slack slow max] [scene_slack slow min] [scene_slack fast min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-set before [figures]
-puts "eco $step: before, $before"
-
-set block [ord::get_db_block]
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-if {$step eq "func"} {
-  # The clock tree's skew limit is 100 ps at the slow corner across the top's
-  # registers and the partitions'. On run top-route-9 one register,
-  # u_window.entry_q[0][19], hung on a branch buffer of the tree rather than
-  # a leaf, and was clocked 26 ps before every other top register, which
-  # set the skew at 117.7 ps. A register more than 95 ps before the latest
-  # gets BUFx2 delay buffers ahead of its clock pin, up to three.
-  for {set round 1} {$round <= 3} {incr round} {
-    set arrivals [core_clock_arrivals slow]
-    lassign [lane_insertion_ps slow] inner_min inner_max
-    set latest [expr {[lindex [range_of [dict get $arrivals flop]] 1]}]
-    foreach pair [dict get $arrivals lane] {
-      set latest [expr {max($latest, [lindex $pair 1] + $inner_max)}]
-    }
-    set early {}
-    foreach pair [dict get $arrivals flop] {
-      if {[lindex $pair 1] < $latest - 95} {
-        lappend early $pair
-      }
-    }
-    puts "eco func: clock round $round, latest register [format %.1f $latest] ps, [llength $early] top registers more than 95 ps before it"
-    if {![llength $early]} {
-      break
-    }
-    foreach pair $early {
-      lassign $pair pin arrival
-      set name [string map {/ _ . _ [ _ ] _ $ _ \\ {}} [file dirname $pin]]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
-        -buffer_name clk_skew_${round}_$name -net_name clk_skew_net_${round}_$name
-      puts "eco func: clock delay buffer $round ahead of $pin ([format %.1f $arrival] ps)"
-    }
-  }
-  # Slew first (37 pins over the limit in run signoff-top-1), then setup,
-  # then hold. The held scan controls are freed for repair_design, as in
-  # the global-route stage, so that their trees are sized as well.
-  set held [get_ports {scan_en scan_mode}]
-  unset_case_analysis $held
-  repair_design -slew_margin 10
-  set_case_analysis 0 $held
-  # With SLVT, the first round stopped at +0.4 ps on the extraction with
-  # the new cells estimated (run top-route-11); the rerouted nets may read
-  # worse, so the repair aims 15 ps above zero.
-  repair_timing -setup -repair_tns 100 -setup_margin 15
-  repair_hold_with_delay_cells 10
-} else {
-  # Hold in shift, with delay cells; setup in shift has microseconds to
-  # give. The nets that func setup can't spare, as the func step found
-  # them, are held, as in the shift stage before detailed routing.
-  set held {}
-  set file [open $::env(FUNC_CRITICAL)]
-  foreach line [split [read $file] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    set net [$block findNet $line]
-    if {$net ne "NULL"} {
-      lappend held $net
-    }
-  }
-  close $file
-  if {![llength $held]} {
-    error "eco shift: no func critical net found"
-  }
-  foreach net $held {
-    $net setDoNotTouch 1
-  }
-  puts "eco shift: [llength $held] func critical nets held"
-  repair_hold_with_delay_cells 10
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-}
-
-# Legalisation moves the new and resized cells only.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-      && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets of new, moved or resized cells lose their wires, so that the router
-# takes them again.
-set changed {}
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr moved
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco $step: $moved cells new, moved or resized, [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $top_build/${output}_congestion.rpt
-global_connect
-check_supplies_or_fail {VDD VSS}
-check_macros_or_fail
-set file [open $report a]
-puts $file "\neco step $step: $moved cells new, moved or resized, [dict size $changed] nets to route again"
-puts $file "before: $before"
-close $file
-
-if {$step eq "func"} {
-  # the nets whose func setup slack, on the extraction and the new cells'
-  # estimate, is below the slowest delay cell's 129 ps
-  set critical {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-      error "eco func: [$net getName] has no timing net"
-    }
-    set worst ""
-    foreach pin [concat [get_pins -quiet -of_objects $sta_net -filter "direction == output"] \
-                   [get_ports -quiet -of_objects $sta_net -filter "direction == input"]] {
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && $slack < 1e20 && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-      }
-    }
-    if {$worst ne "" && $worst < 130} {
-      lappend critical [$net getName]
-    }
-  }
-  set file [open $::env(FUNC_CRITICAL) w]
-  puts $file "# nets with func setup slack below 130 ps at the slow corner, written by flow/rxc_top/eco.tcl (func step)"
-  foreach name [lsort $critical] {
-    puts $file $name
-  }
-  close $file
-  puts "eco func: [llength $critical] func critical nets written"
-  write_db $top_build/$output.odb
-} else {
-  # detailed route of the changed nets of both steps
-  set violations $top_build/${output}_drc.rpt
+# detailed route of the changed nets, and the router's marker count
+proc route_changed_nets {output} {
+  set violations $::top_build/${output}_drc.rpt
   detailed_route -output_drc $violations -droute_end_iter 64 -verbose 1
   if {![file exists $violations]} {
     error "eco: the router wrote no violation report"
@@ -239,13 +46,233 @@ if {$step eq "func"} {
   close $file
   global_connect
   check_supplies_or_fail {VDD VSS}
-  set file [open $report a]
-  puts $file "\ndetailed route: $markers violation markers"
+  set file [open $::top_build/$output.rpt w]
+  puts $file "eco route: detailed route of the changed nets, $markers violation markers"
   close $file
   puts "eco: detailed route, $markers violation markers"
   if {$markers != 0} {
-    write_db $top_build/${output}_failed.odb
+    write_db $::top_build/${output}_failed.odb
     error "eco: $markers violation markers after the detailed route"
+  }
+  write_db $::top_build/$output.odb
+}
+
+if {$step eq "route"} {
+  read_db $input
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  route_changed_nets $output
+} else {
+
+  # SLVT joins the ECO's cells. On run top-route-11 the func setup misses all
+  # lie on the wire-heavy paths from u_pass.current_slot[1] into partition
+  # 2's mx_a pins (-74.7 ps extracted), whose cells are LVT already, and the
+  # func step's repair with LVT and RVT took them only to -27.9 ps on its
+  # estimate. The specification allows SLVT up to 25% of the cells. The
+  # database and the SLVT layouts come first: a Liberty cell read before its
+  # LEF master is marked dont_use (ORD-2056), and the repair then swapped no
+  # cell to SLVT.
+  read_db $input
+  if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
+  set top_vts {LVT RVT SLVT}
+  read_asap7_libraries $top_vts $corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(LANE_ABSTRACT)/rxc_lane_$corner.lib
+    foreach memory $top_memories {
+      read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$memory.lib
+    }
+  }
+  set_asap7_dont_use
+  set_asap7_wire_rc
+  read_sdc_strictly $top_flow/$step.sdc
+  set_routing_layers -signal M2-M7 -clock M4-M7
+
+  foreach corner $corners {
+    read_spef -corner $corner $top_build/$::env(TOP_ECO_SPEF).spef
+  }
+
+  set report $top_build/$output.rpt
+  close [open $report w]
+  if {$step eq "func"} {
+    write_timing_report $report "$step: before the ECO step (extracted)" 10
+  }
+  report_checks -path_delay min -scenes $corners -group_path_count 5 -sort_by_slack \
+    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $report
+  proc figures {} {
+    set words {}
+    foreach corner $::corners {
+      lappend words "$corner setup WNS [scene_slack $corner max] ps, hold WNS [scene_slack $corner min] ps"
+    }
+    lappend words "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+    return [join $words ", "]
+  }
+  set before [figures]
+  puts "eco $step: before, $before"
+
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  if {$step eq "func"} {
+    # The clock tree's skew limit is 100 ps at the slow corner across the top's
+    # registers and the partitions'. On run top-route-9 one register,
+    # u_window.entry_q[0][19], hung on a branch buffer of the tree rather than
+    # a leaf, and was clocked 26 ps before every other top register, which
+    # set the skew at 117.7 ps. A register more than 95 ps before the latest
+    # gets BUFx2 delay buffers ahead of its clock pin, up to three.
+    for {set round 1} {$round <= 3} {incr round} {
+      set arrivals [core_clock_arrivals slow]
+      lassign [lane_insertion_ps slow] inner_min inner_max
+      set latest [expr {[lindex [range_of [dict get $arrivals flop]] 1]}]
+      foreach pair [dict get $arrivals lane] {
+        set latest [expr {max($latest, [lindex $pair 1] + $inner_max)}]
+      }
+      set early {}
+      foreach pair [dict get $arrivals flop] {
+        if {[lindex $pair 1] < $latest - 95} {
+          lappend early $pair
+        }
+      }
+      puts "eco func: clock round $round, latest register [format %.1f $latest] ps, [llength $early] top registers more than 95 ps before it"
+      if {![llength $early]} {
+        break
+      }
+      foreach pair $early {
+        lassign $pair pin arrival
+        set name [string map {/ _ . _ [ _ ] _ $ _ \\ {}} [file dirname $pin]]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+          -buffer_name clk_skew_${round}_$name -net_name clk_skew_net_${round}_$name
+        puts "eco func: clock delay buffer $round ahead of $pin ([format %.1f $arrival] ps)"
+      }
+    }
+    # Slew first (37 pins over the limit in run signoff-top-1), then setup,
+    # then hold. The held scan controls are freed for repair_design, as in
+    # the global-route stage, so that their trees are sized as well.
+    set held [get_ports {scan_en scan_mode}]
+    unset_case_analysis $held
+    repair_design -slew_margin 10
+    set_case_analysis 0 $held
+    # With SLVT, the first round stopped at +0.4 ps on the extraction with
+    # the new cells estimated (run top-route-11); the rerouted nets may read
+    # worse, so the repair aims 15 ps above zero.
+    repair_timing -setup -repair_tns 100 -setup_margin 15
+    repair_hold_with_delay_cells 10
+  } else {
+    # Hold in shift, with delay cells; setup in shift has microseconds to
+    # give. The nets that func setup can't spare, as the func step found
+    # them, are held, as in the shift stage before detailed routing.
+    set held {}
+    set file [open $::env(FUNC_CRITICAL)]
+    foreach line [split [read $file] "\n"] {
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      set net [$block findNet $line]
+      if {$net ne "NULL"} {
+        lappend held $net
+      }
+    }
+    close $file
+    if {![llength $held]} {
+      error "eco shift: no func critical net found"
+    }
+    foreach net $held {
+      $net setDoNotTouch 1
+    }
+    puts "eco shift: [llength $held] func critical nets held"
+    repair_hold_with_delay_cells 10
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+
+  # Legalisation moves the new and resized cells only.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets of new, moved or resized cells lose their wires, so that the router
+  # takes them again.
+  set changed {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco $step: $moved cells new, moved or resized, [dict size $changed] nets to route again"
+  global_route -end_incremental -congestion_report_file $top_build/${output}_congestion.rpt
+  global_connect
+  check_supplies_or_fail {VDD VSS}
+  check_macros_or_fail
+  set after [figures]
+  puts "eco $step: after, with the changed nets unextracted, $after"
+  set file [open $report a]
+  puts $file "\neco step $step: $moved cells new, moved or resized, [dict size $changed] nets to route again"
+  puts $file "before: $before"
+  puts $file "after, with the changed nets unextracted: $after"
+  close $file
+
+  if {$step eq "func"} {
+    # the nets whose func setup slack, on the extraction and the new cells'
+    # estimate, is below the slowest delay cell's 129 ps
+    set critical {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set sta_net [get_nets -quiet [$net getName]]
+      if {$sta_net eq ""} {
+        error "eco func: [$net getName] has no timing net"
+      }
+      set worst ""
+      foreach pin [concat [get_pins -quiet -of_objects $sta_net -filter "direction == output"] \
+                     [get_ports -quiet -of_objects $sta_net -filter "direction == input"]] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < 1e20 && ($worst eq "" || $slack < $worst)} {
+          set worst $slack
+        }
+      }
+      if {$worst ne "" && $worst < 130} {
+        lappend critical [$net getName]
+      }
+    }
+    set file [open $::env(FUNC_CRITICAL) w]
+    puts $file "# nets with func setup slack below 130 ps at the slow corner, written by flow/rxc_top/eco.tcl (func step)"
+    foreach name [lsort $critical] {
+      puts $file $name
+    }
+    close $file
+    puts "eco func: [llength $critical] func critical nets written"
   }
   write_db $top_build/$output.odb
 }

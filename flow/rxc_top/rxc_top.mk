@@ -82,12 +82,12 @@ top-grt-shift: top-grt
 top-route: top-grt-shift
 	@$(call top_stage,route,5_route,5_2_grt_shift,flow/rxc_top/clocks.tcl,$(top_detail_route_threads))
 
-# The ECO round on the routed layout (eco.tcl): a func step, then a shift
-# step that routes the changed nets of both in detail, each on the routed
-# database's extraction. The final stage takes its result with
-# TOP_ROUTED=5_eco.
+# The ECO round on the routed layout (eco.tcl): a func step, a shift step
+# at each of the fast, typical and slow corners, each on the routed
+# database's extraction, and one detailed route of every changed net. The
+# final stage takes its result with TOP_ROUTED=5_eco.
 TOP_ROUTED ?= 5_route
-top_eco_run = TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_SPEF=5_route \
+top_eco_run = TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_CORNER=$(4) TOP_ECO_SPEF=5_route \
    TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) FUNC_CRITICAL=$(top_build)/5_eco_func_critical.txt \
    $(subst -threads $(top_threads),-threads $(top_route_threads),$(top_openroad)) -log $(top_build)/$(3).log flow/rxc_top/eco.tcl
 top_eco_deps = flow/rxc_top/eco.tcl flow/rxc_top/clocks.tcl $(top_common) $(top_lane_views)
@@ -101,8 +101,11 @@ top-eco-func: top-route
 
 top-eco: top-eco-func
 	@flow/common/run_when_changed.sh $(top_build)/5_eco.odb \
-	  "$(call top_eco_run,shift,5_eco_func,5_eco)" \
-	  $(top_build)/5_eco_func.odb flow/rxc_top/shift.sdc $(top_eco_deps)
+	  "$(call top_eco_run,shift,5_eco_func,5_eco_shift_fast,fast) \
+	   && $(call top_eco_run,shift,5_eco_shift_fast,5_eco_shift_typical,typical) \
+	   && $(call top_eco_run,shift,5_eco_shift_typical,5_eco_shift_slow,slow) \
+	   && $(call top_eco_run,route,5_eco_shift_slow,5_eco)" \
+	  $(top_build)/5_eco_func.odb flow/rxc_top/shift.sdc $(top_lane_abstract)/rxc_lane_typical.lib $(top_eco_deps)
 
 # final layout with its reports in both modes
 top-final: $(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)
