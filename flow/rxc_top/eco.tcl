@@ -2,10 +2,13 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 
 # The ECO round on the routed top, in sessions of its own, since a session
-# holds one mode's constraints. The repair steps read the routed database's
-# extraction (extract.tcl, a session of its own), with one rule set for
-# every corner as the final stage makes it; nets that an earlier step
-# changed keep their old parasitics or none.
+# holds one mode's constraints. The repair steps read sign-off's
+# parasitics of the routed layout (TOP_ECO_PARASITICS, a sign-off run's
+# parasitics folder, SS, TT and FF), as the partition's ECO does: on run
+# top-route-11 the flow's own extraction read shift hold at the typical
+# corner 17 ps better than sign-off did, since sign-off gives the vias
+# resistance. Nets that an earlier step changed keep their old parasitics
+# or none.
 #   TOP_ECO_STEP=func   puts delay buffers ahead of the clock pins of top
 #                       registers that the tree clocks more than 95 ps before
 #                       the latest register, repairs slew, setup and hold in
@@ -89,7 +92,7 @@ if {$step eq "route"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 
   foreach corner $corners {
-    read_spef -corner $corner $top_build/$::env(TOP_ECO_SPEF).spef
+    read_spef -corner $corner $::env(TOP_ECO_PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
   }
 
   set report $top_build/$output.rpt

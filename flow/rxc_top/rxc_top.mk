@@ -83,21 +83,23 @@ top-route: top-grt-shift
 	@$(call top_stage,route,5_route,5_2_grt_shift,flow/rxc_top/clocks.tcl,$(top_detail_route_threads))
 
 # The ECO round on the routed layout (eco.tcl): a func step, a shift step
-# at each of the fast, typical and slow corners, each on the routed
-# database's extraction, and one detailed route of every changed net. The
-# final stage takes its result with TOP_ROUTED=5_eco.
+# at each of the fast, typical and slow corners, each on sign-off's
+# parasitics of the routed layout (a sign-off run on the final stage of
+# TOP_ROUTED=5_route; TOP_ECO_PARASITICS names its parasitics folder), and
+# one detailed route of every changed net. The final stage takes its
+# result with TOP_ROUTED=5_eco.
 TOP_ROUTED ?= 5_route
-top_eco_run = TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_CORNER=$(4) TOP_ECO_SPEF=5_route \
+TOP_ECO_PARASITICS ?= build/signoff/rxc_top/parasitics
+top_eco_run = TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_CORNER=$(4) TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) \
    TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) FUNC_CRITICAL=$(top_build)/5_eco_func_critical.txt \
    $(subst -threads $(top_threads),-threads $(top_route_threads),$(top_openroad)) -log $(top_build)/$(3).log flow/rxc_top/eco.tcl
-top_eco_deps = flow/rxc_top/eco.tcl flow/rxc_top/clocks.tcl $(top_common) $(top_lane_views)
+top_eco_deps = flow/rxc_top/eco.tcl flow/rxc_top/clocks.tcl $(top_common) $(top_lane_views) \
+  $(addprefix $(TOP_ECO_PARASITICS)/,SS.spef TT.spef FF.spef)
 
 top-eco-func: top-route
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_func.odb \
-	  "TOP_BUILD=$(top_build) EXTRACT_IN=5_route EXTRACT_OUT=5_route \
-	   $(top_openroad) -log $(top_build)/5_route_extract.log flow/rxc_top/extract.tcl \
-	   && $(call top_eco_run,func,5_route,5_eco_func)" \
-	  $(top_build)/5_route.odb flow/rxc_top/extract.tcl flow/rxc_top/func.sdc $(top_eco_deps)
+	  "$(call top_eco_run,func,5_route,5_eco_func)" \
+	  $(top_build)/5_route.odb flow/rxc_top/func.sdc $(top_eco_deps)
 
 top-eco: top-eco-func
 	@flow/common/run_when_changed.sh $(top_build)/5_eco.odb \
