@@ -4,11 +4,13 @@ source [file dirname [info script]]/clocks.tcl
 # The ECO round on the routed top, in sessions of its own, since a session
 # holds one mode's constraints. The repair steps read sign-off's
 # parasitics of the routed layout (TOP_ECO_PARASITICS, a sign-off run's
-# parasitics folder, SS, TT and FF), as the partition's ECO does: on run
-# top-route-11 the flow's own extraction read shift hold at the typical
-# corner 17 ps better than sign-off did, since sign-off gives the vias
-# resistance. Nets that an earlier step changed keep their old parasitics
-# or none.
+# parasitics folder, SS, TT and FF), as the partition's ECO does. The
+# flow's own extraction gives the vias no resistance, where sign-off's
+# gives them up to 17.2 ohm, and on run top-route-11 sign-off read shift
+# hold misses at the typical (-11.7 ps) and slow (-5.6 ps) corners that the
+# flow's final report, with two corners loaded on its own extraction, did
+# not show. Nets that an earlier step changed keep their old parasitics or
+# none.
 #   TOP_ECO_STEP=func   puts delay buffers ahead of the clock pins of top
 #                       registers that the tree clocks more than 95 ps before
 #                       the latest register, repairs slew, setup and hold in
