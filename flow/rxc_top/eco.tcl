@@ -154,6 +154,54 @@ if {$step eq "route"} {
         puts "eco func: clock delay buffer $round ahead of $pin ([format %.1f $arrival] ps)"
       }
     }
+    # Sign-off's clock slew limit is 60 ps at the typical corner. On run
+    # top-route-11 a branch buffer of the tree,
+    # clkbuf_3_7__f_clknet_clk_spine_0_1_1_regs (BUFx12f), drove 23
+    # registers of u_result and u_command directly, and sign-off read up to
+    # 79.9 ps at their clock pins. A clock net whose register sinks read
+    # over 60 ps at the slow corner, whose slews are the larger, has its
+    # registers split in two halves by position, each behind a BUFx12f of
+    # its own at the half's centre.
+    set split 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set sinks {}
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set pin [get_pins [$iterm getName /]]
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $pin $x $y]
+      }
+      if {$worst <= 60 || [llength $sinks] < 2} {
+        continue
+      }
+      set sinks [lsort -integer -index 1 $sinks]
+      set half [expr {[llength $sinks] / 2}]
+      set index 0
+      foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+        set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap sink $group {lindex $sink 0}] \
+          -buffer_name clk_slew_${split}_$index -net_name clk_slew_net_${split}_$index
+        set buffer [$block findInst clk_slew_${split}_$index]
+        if {$buffer eq "NULL"} {
+          error "eco func: clock buffer clk_slew_${split}_$index was not made"
+        }
+        $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+        $buffer setPlacementStatus PLACED
+        incr index
+      }
+      puts "eco func: clock net [$net getName], [llength $sinks] registers up to [format %.1f $worst] ps of slew at the slow corner, split in two"
+      incr split
+    }
+    puts "eco func: $split clock nets split"
     # Slew first (37 pins over the limit in run signoff-top-1), then setup,
     # then hold. The held scan controls are freed for repair_design, as in
     # the global-route stage, so that their trees are sized as well.
