@@ -177,7 +177,7 @@ if {$step eq "route"} {
         set slew [get_property $pin slew_max]
         set worst [expr {max($worst, $slew)}]
         lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $pin $x $y]
+        lappend sinks [list $pin $x $y $iterm]
       }
       if {$worst <= 60 || [llength $sinks] < 2} {
         continue
@@ -190,10 +190,14 @@ if {$step eq "route"} {
         set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap sink $group {lindex $sink 0}] \
           -buffer_name clk_slew_${split}_$index -net_name clk_slew_net_${split}_$index
-        set buffer [$block findInst clk_slew_${split}_$index]
-        if {$buffer eq "NULL"} {
-          error "eco func: clock buffer clk_slew_${split}_$index was not made"
+        # the buffer that now drives the group (insert_buffer may number
+        # the name that it is given)
+        set driver [[[lindex $group 0 3] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx12f_ASAP7_75t_L"
+            || [$driver getInst] eq [[$net getFirstOutput] getInst]} {
+          error "eco func: no new clock buffer drives [lindex $group 0 0]"
         }
+        set buffer [$driver getInst]
         $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
         $buffer setPlacementStatus PLACED
         incr index
