@@ -81,7 +81,37 @@ if {$step eq "route"} {
     read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   }
   set top_vts {LVT RVT SLVT}
-  read_asap7_libraries $top_vts $corners
+  # The kit's clock gate (ICG) has a falling-only arc whose condition
+  # OpenSTA lets disable its default arc, so a gate whose SE is held at 1,
+  # as in shift, passes no rising edge and its registers go untimed, while
+  # sign-off times them from a copy of the sequential views without that
+  # condition. On run top-route-11 sign-off's typical shift miss
+  # (cmd_data[63] into u_command.g_entry[1].entry_q[63], -11.7 ps) lies
+  # behind such a gate, and the flow's session on the same layout and
+  # parasitics read no path there. The sequential views are read from such
+  # a copy here too, in every step.
+  define_corners {*}$corners
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  suppress_message STA 1111
+  file mkdir $top_build/liberty
+  foreach corner $corners {
+    foreach path [asap7_liberty_files $top_vts [dict get {slow SS typical TT fast FF} $corner]] {
+      if {[string match *_SEQ_* [file tail $path]]} {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {$count == 0} {
+          error "eco: no clock gate condition found in [file tail $path]"
+        }
+        set path $top_build/liberty/[file tail $path]
+        set file [open $path w]
+        puts -nonewline $file $text
+        close $file
+      }
+      read_liberty -corner $corner $path
+    }
+  }
   foreach corner $corners {
     read_liberty -corner $corner $::env(LANE_ABSTRACT)/rxc_lane_$corner.lib
     foreach memory $top_memories {
