@@ -464,5 +464,18 @@ memories' typical-only views, so they are estimates.
      - 
      - ``top-route-8.rst``
 
+   * - top-route-11
+     - rxc_top
+     - 8fe9966
+     - final, extracted (top-route-10's build, shift hold stage of commit 463f771 that holds func-critical nets; func; shift hold +9.8 / -11.4; no slew violation; core_clk skew 74.7 slow)
+     - -74.7
+     - -1,197.8
+     - +16.2 / -1.3
+     - 0
+     - 0
+     - 
+     - 
+     - ``top-route-11.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

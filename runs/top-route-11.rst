@@ -1,0 +1,97 @@
+rxc_top route 11: shift hold repair that spares func setup, routed
+=================================================================
+
+Run top-route-11 continued run top-route-10's build (the flow of commit
+515a193: scan trunk, repeaters on nets over 180 um, the denser grid over
+the 32x46 memories and the transition limit on every pin) from its global
+route, with the shift hold stage of commit 463f771
+(``ROUTE_ANYWAY=1 make top-route``, then ``make top-gds``), on the
+partition's views of lane-final-4.
+
+Shift hold stage
+----------------
+
+On run top-route-10 the shift hold stage put a 129 ps delay cell on the
+port net of ``res_ready``, which the func paths into the result FIFO's
+counters share, and cost func setup unseen, since a session holds one
+mode's constraints. A multi-mode session was tried first: OpenROAD's
+``define_scene -mode`` and ``read_sdc -mode`` read both files, but the
+func mode then listed ``core_clk`` and ``scan_clk`` and no lane clock, and
+reported no func path, so the modes were not kept apart and the approach
+was dropped. The stage now starts with a func session of its own
+(``flow/rxc_top/func_critical.tcl``) on the global-route database, which
+writes every net whose func setup slack at the slow corner is below
+130 ps, the slowest delay cell's delay; the shift session holds those nets
+dont_touch while it repairs hold::
+
+   func critical nets: 7386 below 130 ps, func setup slow WNS -156.3 ps
+   shift: before repair, hold slow WNS -413.8 ps, fast WNS -270.8 ps, setup slow WNS 332.0 ps
+   shift: 7386 func critical nets held during hold repair
+   shift: after repair, hold slow WNS 20.4 ps, fast WNS 2.9 ps, setup slow WNS 332.3 ps
+
+It inserted 37 delay cells (108 on run top-route-8). Read in a func
+session on a fresh global route of the result, the endpoints behind
+``res_ready`` went from -85.5 ps (``words_q[1]``) and -135.1 ps
+(``entries_q[5]``) to +47.4 ps and better; the worst func setup on that
+estimate was -160.9 ps into partition 2's ``mx_a[9]`` from
+``u_pass.current_slot[1]``. A fresh global route reads 30 to 60 ps worse
+than the global-route stage's incremental one (-156.3 ps against -93.5 ps
+on the same database), and routing has recovered more than that on
+earlier runs.
+
+Detailed route and final stage
+------------------------------
+
+Detailed routing ran on 14 threads (commit 463f771) and ended with no
+marker in 8,766 s (``DRT-0199``: 12824, 2206, 1644, 95, 20, 11, 11, 0);
+on eight threads run top-route-9 took 11,759 s. The final stage took 943 s
+and the GDS 60 s. Final report, extracted (``6_final.rpt``)::
+
+   core_clk   slow  top registers 4688   491.8 to  545.5, mean  523.2
+   core_clk   slow  partition pins   4   288.7 to  306.6, own insertion  195.8 to  252.7, registers  484.5 to  559.3
+   core_clk   slow  insertion  559.3  skew   74.7 (top and partition registers)
+   core_clk   fast  insertion  364.3  skew   69.6 (top and partition registers)
+   func: timing, extracted
+   slow  setup WNS -74.7 ps, TNS -1197.8 ps  hold WNS 16.2 ps, TNS 0.0 ps
+   fast  setup WNS 213.9 ps, TNS 0.0 ps  hold WNS -1.3 ps, TNS -1.9 ps
+   max slew violations 0, max capacitance violations 0
+   shift: timing, extracted
+   slow  setup WNS 316.8 ps, TNS 0.0 ps  hold WNS 9.8 ps, TNS 0.0 ps
+   fast  setup WNS 625.4 ps, TNS 0.0 ps  hold WNS -11.4 ps, TNS -52.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final report)
+     - top-route-9
+     - top-route-11
+   * - core_clk insertion, skew, slow
+     - 571.6 ps, 117.7 ps
+     - 559.3 ps, 74.7 ps
+   * - core_clk skew, fast
+     - 93.5 ps
+     - 69.6 ps
+   * - func setup, slow (TNS)
+     - -121.8 ps (-2,278.4 ps)
+     - -74.7 ps (-1,197.8 ps)
+   * - func hold, slow and fast
+     - +15.7 ps, -15.0 ps
+     - +16.2 ps, -1.3 ps
+   * - shift hold, slow and fast
+     - -20.7 ps, -39.8 ps
+     - +9.8 ps, -11.4 ps
+   * - slew violations
+     - 1
+     - 0
+
+Every func setup miss now starts at ``u_pass.current_slot[1]`` and ends at
+partition 2's ``mx_a`` pins (-74.7 ps at ``mx_a[20]``). The path is 14
+cells, all LVT, and a third of it is wire: 114.3 ps into
+``rebuffer14401``, 74.7 ps into ``place7000`` and 115.7 ps through the
+AO32x2 that drives the partition's pin, whose view adds a setup time of
+71.9 ps. The func hold miss (-1.3 ps) and the shift hold misses (-11.4 ps
+from ``scan_in[14]`` into partition 3, -10.6 ps from partition 2 to
+``scan_out[8]``) are on scan ports. The skew of run top-route-9 came from
+one register, ``u_window.entry_q[0][19]``, hung on a branch buffer of the
+tree 26 ps before every other top register; this run's tree has no such
+register, and its skew is within the 100 ps limit at both corners.
