@@ -477,5 +477,18 @@ memories' typical-only views, so they are estimates.
      - 
      - ``top-route-11.rst``
 
+   * - signoff-top-4
+     - rxc_top
+     - 8fe9966
+     - whole sign-off run on top-route-11 (SIGNOFF FAIL: 24 passed; ir and electrical failed only on stale pending rows, levels on the second checkout's missing partition run, clocks on clock slew at the typical corner; slack open)
+     - -74.7
+     - 
+     - -20.5 (shift, fast)
+     - 
+     - 0 (deck)
+     - 
+     - 
+     - ``signoff-top-4.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.
