@@ -12,7 +12,7 @@ and the result stream. The core clock is 1.0625 GHz (941 ps).
 
 ![rxc_lane routed](runs/img/rxc_lane_route.png)
 
-![rxc_top routed, run top-route-8](runs/img/rxc_top_route.png)
+![rxc_top routed, run top-route-11](runs/img/rxc_top_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the chip's integration notes in
@@ -25,56 +25,54 @@ partition `rxc_lane` is routed, filled and streamed to GDS, and its whole
 `signoff run` in both modes gives **SIGNOFF PASS** (run signoff-lane-5, on
 the database of the ECO round lane-eco-2); `make signoff` from a clean
 checkout gave the same verdict and the same figures (run make-signoff-1).
-The top `rxc_top` is routed, filled and streamed to GDS with its tree
-balanced on a clock wire capacitance fitted to an earlier extraction and
-with hold repaired in shift before detailed routing (run top-route-8). Its
-whole `signoff run` in both modes (run signoff-top-3) gives **SIGNOFF FAIL** with 25 checks passed. Its drc check
-failed only on a stale pending row (the grid's M8 marker is gone), and that
-row is now removed.
-Equivalence, the RTL comparison, the benches on RTL and netlists, coverage,
-mutants, crossings, LVS, the grid, power, clocks and the SDC checks pass.
-Open, each listed in `signoff/pending`: slack (func setup -122.9 ps from the
-port `res_ready` into the result FIFO's counters, func hold -8.6 ps on one
-scan link, shift hold -33.3 ps from `scan_in[13]` into partition 3; the
-shift output hold misses of earlier runs are gone), electrical (52 pins over
-the slew limit at the slow corner, 7 at the typical, 4 at the fast) and ir (2.08% on VDD and 2.54% on VSS
-against 2.0%).
-The tree reads 604.8 ps of insertion and 122.0 ps of skew at the slow
-corner once extracted (606.5 ps and 173.7 ps before), and flat timing
-still misses, most in shift inside the partitions, where the lane side
-takes `scan_clk` straight from the ports and the core side through the top's tree.
-The top's drop is measured with a bump map of the kind a chip would give
-(`doc/integration.rst`), each rail's bumps 50.4 um apart; on it the drop
-is local to the 32x46 corner-turn memories' own pins (run ir-map-1).
+The top `rxc_top` is routed with no marker, filled and streamed to GDS
+(run top-route-11): the scan trunk, repeaters on long nets, the transition
+limit on every pin, the denser grid over the 32x46 memories, and a shift
+hold stage that leaves alone the nets whose func setup can't spare a delay
+cell. Its whole `signoff run` in both modes (run signoff-top-4) gives
+**SIGNOFF FAIL** with 24 checks passed. Equivalence, the RTL comparison,
+the benches on RTL and netlists, coverage, mutants, crossings, LVS, drc,
+the grid, power, ir (1.86% on both rails against 2.0%), routing and the SDC
+checks pass. ir and electrical failed only on pending rows that had
+nothing left under them, and those rows are removed; levels failed only
+because that run's second checkout held no run of the partition. Open, each
+in `signoff/pending`: slack (func setup -74.7 ps from
+`u_pass.current_slot[1]` into partition 2's `mx_a` pins; shift hold on
+ports at every corner, worst -20.5 ps at the fast corner) and clocks
+(clock slew up to 79.9 ps against 60 ps at the typical corner at 23
+registers that hang on one branch buffer of the tree). The tree reads 74.7
+ps of skew in the flow's report and 73.9 ps in the own check, whose
+insertion, 601.2 ps, misses 600 ps by 1.2 ps. Flat timing misses the same
+func path and, in shift, the Gray pointers inside the partitions (-86.5 ps,
+against -705.0 ps before the scan trunk).
 
-A further flow for the top is committed and not yet routed (commit
-160eab7): a scan trunk that brings `scan_clk` to the partitions' lane
-sides with their core sides, repeaters on nets over 180 um, a setup margin
-at global route, and a denser grid over the 32x46 memories with M9 straps
-12.6 um apart per rail. With it came a transition limit on every pin of
-the top (commit 360a86f), which shows slews of up to 1.3 ns at the
-partitions' inputs that no check had seen. Run top-route-9, with the
-first of the two only, routed with no marker; on its flow's extracted
-report the slew misses fell from 52 to 1 and func setup stayed at
--121.8 ps, behind the shift stage's delay cell, and the ir check alone
-passed both rails at 1.86% (run ir-grid-1). A rebuild with both (run
-top-route-10) has reached the shift hold stage and is not detailed-routed:
-its global route reads -93.5 ps of func setup after repair, and -135.1 ps
-after the shift hold stage.
+An ECO round for the top is committed and has not yet produced a routed
+layout (`flow/rxc_top/eco.tcl`, `make top-eco`, commit 0b77d0b and
+later): on sign-off's parasitics of run top-route-11 its func step, with
+SLVT cells allowed, took func setup from -74.7 ps to +15.1 ps and func
+hold from -1.3 ps to +10.0 ps on the extraction with its 117 new or
+changed cells unextracted, and split the two clock nets whose registers
+read over 60 ps of slew at the slow corner. Its shift steps, one corner a
+session, left -16.5 ps of shift hold at the fast corner, on port paths
+whose nets it holds for func setup. The flow's own shift sessions (the
+shift hold stage and the final report) read the kit's clock gate view,
+with which OpenSTA leaves the registers behind a gate untimed when SE is
+held at 1; the ECO reads a copy without that condition, as sign-off does,
+and the other stages do not yet.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
 used the flow of commit 1e78595 with the ECO stage of commit 37a8d01, and
 make-signoff-1 the files of commit 7227ccd; the bench figures are from
-signoff-lane-5. The top's runs top-route-4 and signoff-top-1 used the flow
-of commit cd8fd5b, runs top-cts-6 to top-cts-9 and top-route-5 that of
-commit f0a1e86, and run top-cts-10 that of commit 80b41c1. Runs
-top-route-7 and signoff-top-2 used the flow and configuration of commit
-613ab3d. Run top-route-8 used the flow of commit 675b2ff and run
-signoff-top-3 the configuration of commit 2846911; runs ir-pads-1 and
-ir-map-1 ran the ir check alone on top-route-7's layout with other feed
-points. The own checks and the scan shift on the top are those of
-signoff-top-3.
+signoff-lane-5. Run top-route-11 continued run top-route-10's build (the
+flow of commit 515a193) from its global route with the shift hold stage of
+commit 463f771; its final stage and GDS ran with the files of commit
+4382b2c. Run signoff-top-4 ran the configuration of commit f5231f0 on it,
+and the own checks on signoff-top-4 used the scripts of that commit. The
+scan shift figures are from run top-route-8 (flow of commit 675b2ff); the
+scan shift was not run on top-route-11. Earlier top runs are described in
+`runs/top-route-8.rst` and `runs/signoff-top-3.rst`.
+
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -84,12 +82,12 @@ signoff-top-3.
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | -122.9 ps setup, -8.6 ps hold (func), -33.3 ps hold (shift); flat across the levels -210.2 ps setup (func), -705.0 ps hold (shift) | signoff-top-3, `check_flat_timing.py` on it |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 604.8 ps, 122.0 ps at the slow corner, 386.6 ps and 94.6 ps at the fast (routed, extracted) | `check_clock_tree.py` on signoff-top-3 |
+| setup and hold, rxc_top | at least 0 | -74.7 ps setup (func); hold met in func, -5.6 / -11.7 / -20.5 ps in shift (slow, typical, fast); flat across the levels -124.8 ps setup (func), -86.5 ps hold (shift) | signoff-top-4, `check_flat_timing.py` on it |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 601.2 ps, 73.9 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-4 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top) | lane-final-4, `check_cell_mix.py` on top-route-7 |
-| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 2.08% VDD, 2.54% VSS (rxc_top, on the bump map) | signoff-lane-5, signoff-top-3 |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top) | lane-final-4, top-route-11's final report |
+| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 1.86% VDD, 1.86% VSS (rxc_top, on the bump map) | signoff-lane-5, signoff-top-4 |
 | scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-route-8 and lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
@@ -104,49 +102,40 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- The top has no database that passes. Run signoff-top-3's open checks
+- The top has no database that passes. Run signoff-top-4's open checks
   and the own checks' misses (flat timing, clock tree) are in
-  `signoff/pending`, `runs/top-route-8.rst` and `runs/signoff-top-3.rst`.
-  Func setup is set by a delay cell that the shift hold stage put on the
-  port `res_ready` (126.1 ps), which that stage could not weigh against
-  func setup. On run top-route-10 the same stage cost 41.6 ps of func
-  setup on the global route's estimate; it must keep func setup before
-  the next detailed route.
-- Flat timing misses by -210.2 ps of func setup into partition 3 from the
-  top's `u_pass` (run signoff-top-3), where the sign-off, which times the
-  partitions through their views, reads no miss on that path. In the flat
-  path the net from the top's buffer `place9110` (BUFx6f, 86.4 fF, 13.3
-  kOhm in the extraction, to the `mx_bin[3]` pins of three partitions)
-  takes 636.1 ps to partition 3's first buffer at the slow corner. The
-  partitions' views give their pins no transition limit, so neither the
-  flow's repair nor the sign-off's slew check sees the slew at those pins,
-  and the views' setup arcs are read beyond the input slews that they were
-  characterized for: their setup and hold checks are scalars. The top's
-  constraints set the kit's 320 ps limit on every pin since commit
-  360a86f. Read with it on run top-route-8's layout, 303 pins are over
-  the limit (52 without it), the worst `u_lane3/mx_bin[3]` at 1304.7 ps;
-  no layout repaired with it has been routed yet.
-- The top's ECO round (`flow/rxc_top/eco.tcl`, `TOP_ROUTED=5_eco`) is an
-  option and not in the default chain: on run top-route-4's layout its
-  detailed route took the whole top again (95 minutes of first iteration on
-  four threads, 20,342 markers) and was stopped, so no ECO'd top exists.
-- The tree fit (clock wire capacitance 0.120 fF/um and a 58 ps lag of the
-  partitions' pins) rests on one layout. Signal wires read 10.6% more
-  capacitance extracted than estimated (run top-route-7); the flow of
-  commit 160eab7 repairs setup at global route with a 25 ps margin for it.
-- In shift mode each partition's lane side takes `scan_clk` straight from
-  the ports and its core side through the top's tree, so flat timing times the
-  Gray pointers' synchronizers inside the partitions as one domain whose
-  two sides are clocked far apart (-705.0 ps of hold at the slow corner,
-  run signoff-top-3; on run top-route-8's placement estimate the
-  partitions' `core_clk` pins take `scan_clk` 316.4 ps after their
-  `scan_clk` pins). The partition's own run does not see this. The scan
-  trunk of commit 160eab7 is meant to remove it and is not yet routed.
+  `signoff/pending`, `runs/top-route-11.rst` and `runs/signoff-top-4.rst`.
+  Func setup is set by wire-heavy LVT paths from `u_pass.current_slot[1]`
+  into partition 2 (45 endpoints); the ECO round's func step with SLVT
+  cells reached +15.1 ps on its estimate and is not yet routed.
+- Shift hold at the ports: the flow's shift sessions before the ECO round
+  (`grt_shift.tcl`, `mode_report.tcl`) read the kit's clock gate view, so
+  registers behind a gate are untimed there when SE is held at 1, and
+  the port budgets count from another register than sign-off's. They
+  read the kit's view through `flow/common/views.tcl`, which every stage
+  of both levels reads; the ECO reads a copy without the gate's
+  falling-arc condition, as sign-off does. The ECO's shift steps hold
+  every net with less than 130 ps of func setup slack, which left -16.5 ps
+  at the fast corner on port paths into the result FIFO.
+- The clock tree hangs 23 registers on a branch buffer (clock slew 79.9 ps
+  at the typical corner against 60 ps), and on run top-route-9 one
+  register; the ECO round splits such nets, and the tree builder's
+  clustering that leaves them is not changed.
+- Flat timing misses in shift inside the partitions, between the Gray
+  pointers' two sides (-86.5 ps at the slow corner, run signoff-top-4;
+  -705.0 ps before the scan trunk), which the partition's own run and the
+  sign-off through its views do not see.
+- The top's detailed route of an ECO round has not yet been seen to end:
+  on run top-route-4's layout an earlier form, which let legalisation
+  move every cell, rerouted the whole top; the present round locks every
+  unchanged cell.
+- Detailed routing of the top runs on 14 threads (8,766 s on run
+  top-route-11).
 - `make signoff` has run from a clean checkout through the partition's
   steps (run make-signoff-1); its top steps have not, since the top's flow
   changed after that commit.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
-  one M6 pair a band period. The top's drop is over its limit (above).
+  one M6 pair a band period. The top's drop is 1.86% against 2.0%.
 - The partition's `core_clk` insertion (273.5 ps at the slow corner, run lane-final-4) is above
   the 250 ps aimed at for the partition's share of the 600 ps budget; the
   gated branches set it. The top's tree still meets 600 ps with it.
