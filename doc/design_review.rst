@@ -93,8 +93,10 @@ First review
        corner-turn memories' own pins, while the cells around them read 1.0%
        or less. With the denser grid over those memories (commit 160eab7),
        the ir check alone passes both rails at 1.86% on run top-route-9's
-       layout (run ir-grid-1), which is not yet a signed-off layout. The
-       finding is not closed at the top.
+       layout (run ir-grid-1), and the whole sign-off run signoff-top-4
+       passes it at 1.86% on both rails on run top-route-11's layout. That
+       run fails on other checks, so the top is not signed off, and the
+       finding stays open at the top until it is.
    * - R7
      - The locked cell counts of 56,000 and 32,000 are twice the planned size.
      - minor
