@@ -11,21 +11,25 @@ source [file dirname [info script]]/clocks.tcl
 # flow's final report, with two corners loaded on its own extraction, did
 # not show. Nets that an earlier step changed keep their old parasitics or
 # none.
-#   TOP_ECO_STEP=func   puts delay buffers ahead of the clock pins of top
-#                       registers that the tree clocks more than 95 ps before
-#                       the latest register, repairs slew, setup and hold in
-#                       func at the slow and fast corners, and writes the
-#                       nets that func setup can't spare (FUNC_CRITICAL).
 #   TOP_ECO_STEP=shift  repairs hold in shift at the one corner
-#                       TOP_ECO_CORNER, with those nets held dont_touch.
-#                       Sign-off loads one corner at a time, and the port
-#                       budgets count from the register nearest the mean
-#                       clock arrival at the corners loaded: on run
+#                       TOP_ECO_CORNER. Sign-off loads one corner at a time,
+#                       and the port budgets count from the register nearest
+#                       the mean clock arrival at the corners loaded: on run
 #                       top-route-11, with slow and fast loaded, the flow
 #                       read +9.8 ps of shift hold at the slow corner where
 #                       sign-off read -5.6 ps, and sign-off's typical corner
 #                       missed by 11.7 ps. So shift runs a step for each of
-#                       the fast, typical and slow corners.
+#                       the fast, typical and slow corners, first.
+#   TOP_ECO_STEP=func   then puts delay buffers ahead of the clock pins of
+#                       top registers that the tree clocks more than 95 ps
+#                       before the latest register, splits clock nets whose
+#                       registers see too much slew, and repairs slew, setup
+#                       and hold in func at the slow and fast corners, so
+#                       that it repairs any func setup that the shift steps'
+#                       delay cells cost. An earlier order, func first and
+#                       shift with every net under 130 ps of func slack held
+#                       dont_touch, left -16.5 ps of shift hold at the fast
+#                       corner on port paths that it could not touch.
 #   TOP_ECO_STEP=route  routes the changed nets of every step in detail.
 # Each repair step places its new and resized cells while every other cell
 # stays locked, and takes the wires off the nets that changed. On run
@@ -250,31 +254,8 @@ if {$step eq "route"} {
     repair_hold_with_delay_cells 10
   } else {
     # Hold in shift, with delay cells; setup in shift has microseconds to
-    # give. The nets that func setup can't spare, as the func step found
-    # them, are held, as in the shift stage before detailed routing.
-    set held {}
-    set file [open $::env(FUNC_CRITICAL)]
-    foreach line [split [read $file] "\n"] {
-      if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
-      }
-      set net [$block findNet $line]
-      if {$net ne "NULL"} {
-        lappend held $net
-      }
-    }
-    close $file
-    if {![llength $held]} {
-      error "eco shift: no func critical net found"
-    }
-    foreach net $held {
-      $net setDoNotTouch 1
-    }
-    puts "eco shift: [llength $held] func critical nets held"
+    # give, and the func step that follows repairs func setup.
     repair_hold_with_delay_cells 10
-    foreach net $held {
-      $net setDoNotTouch 0
-    }
   }
 
   # Legalisation moves the new and resized cells only.
@@ -329,37 +310,5 @@ if {$step eq "route"} {
   puts $file "after, with the changed nets unextracted: $after"
   close $file
 
-  if {$step eq "func"} {
-    # the nets whose func setup slack, on the extraction and the new cells'
-    # estimate, is below the slowest delay cell's 129 ps
-    set critical {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      set sta_net [get_nets -quiet [$net getName]]
-      if {$sta_net eq ""} {
-        error "eco func: [$net getName] has no timing net"
-      }
-      set worst ""
-      foreach pin [concat [get_pins -quiet -of_objects $sta_net -filter "direction == output"] \
-                     [get_ports -quiet -of_objects $sta_net -filter "direction == input"]] {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && $slack < 1e20 && ($worst eq "" || $slack < $worst)} {
-          set worst $slack
-        }
-      }
-      if {$worst ne "" && $worst < 130} {
-        lappend critical [$net getName]
-      }
-    }
-    set file [open $::env(FUNC_CRITICAL) w]
-    puts $file "# nets with func setup slack below 130 ps at the slow corner, written by flow/rxc_top/eco.tcl (func step)"
-    foreach name [lsort $critical] {
-      puts $file $name
-    }
-    close $file
-    puts "eco func: [llength $critical] func critical nets written"
-  }
   write_db $top_build/$output.odb
 }

@@ -33,7 +33,7 @@ top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \
    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
   $(top_build)/$(3).odb flow/rxc_top/$(1).tcl $(top_common) $(top_sdc) $(top_lane_views) $(4)
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-grt-shift top-route top-eco-func top-eco top-final top-gds
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-grt-shift top-route top-eco-repair top-eco top-final top-gds
 
 top-standin:
 	@flow/common/run_when_changed.sh $(top_build)/standin/rxc_lane.lef \
@@ -82,8 +82,8 @@ top-grt-shift: top-grt
 top-route: top-grt-shift
 	@$(call top_stage,route,5_route,5_2_grt_shift,flow/rxc_top/clocks.tcl,$(top_detail_route_threads))
 
-# The ECO round on the routed layout (eco.tcl): a func step, a shift step
-# at each of the fast, typical and slow corners, each on sign-off's
+# The ECO round on the routed layout (eco.tcl): a shift step at each of the
+# fast, typical and slow corners, then a func step, each on sign-off's
 # parasitics of the routed layout (a sign-off run on the final stage of
 # TOP_ROUTED=5_route; TOP_ECO_PARASITICS names its parasitics folder), and
 # one detailed route of every changed net. The final stage takes its
@@ -91,23 +91,23 @@ top-route: top-grt-shift
 TOP_ROUTED ?= 5_route
 TOP_ECO_PARASITICS ?= build/signoff/rxc_top/parasitics
 top_eco_run = TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_CORNER=$(4) TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) \
-   TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) FUNC_CRITICAL=$(top_build)/5_eco_func_critical.txt \
+   TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
    $(subst -threads $(top_threads),-threads $(top_route_threads),$(top_openroad)) -log $(top_build)/$(3).log flow/rxc_top/eco.tcl
 top_eco_deps = flow/rxc_top/eco.tcl flow/rxc_top/clocks.tcl $(top_common) $(top_lane_views) \
-  $(addprefix $(TOP_ECO_PARASITICS)/,SS.spef TT.spef FF.spef)
+  $(top_lane_abstract)/rxc_lane_typical.lib $(addprefix $(TOP_ECO_PARASITICS)/,SS.spef TT.spef FF.spef)
 
-top-eco-func: top-route
+top-eco-repair: top-route
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_func.odb \
-	  "$(call top_eco_run,func,5_route,5_eco_func)" \
-	  $(top_build)/5_route.odb flow/rxc_top/func.sdc $(top_eco_deps)
-
-top-eco: top-eco-func
-	@flow/common/run_when_changed.sh $(top_build)/5_eco.odb \
-	  "$(call top_eco_run,shift,5_eco_func,5_eco_shift_fast,fast) \
+	  "$(call top_eco_run,shift,5_route,5_eco_shift_fast,fast) \
 	   && $(call top_eco_run,shift,5_eco_shift_fast,5_eco_shift_typical,typical) \
 	   && $(call top_eco_run,shift,5_eco_shift_typical,5_eco_shift_slow,slow) \
-	   && $(call top_eco_run,route,5_eco_shift_slow,5_eco)" \
-	  $(top_build)/5_eco_func.odb flow/rxc_top/shift.sdc $(top_lane_abstract)/rxc_lane_typical.lib $(top_eco_deps)
+	   && $(call top_eco_run,func,5_eco_shift_slow,5_eco_func)" \
+	  $(top_build)/5_route.odb flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_eco_deps)
+
+top-eco: top-eco-repair
+	@flow/common/run_when_changed.sh $(top_build)/5_eco.odb \
+	  "$(call top_eco_run,route,5_eco_func,5_eco)" \
+	  $(top_build)/5_eco_func.odb $(top_eco_deps)
 
 # final layout with its reports in both modes
 top-final: $(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)
