@@ -144,6 +144,18 @@ with the partition's folder of run signoff-lane-5. Their lines::
    FAIL clocks slow: core_clk 26235 sinks, insertion 601.2 ps at u_lane3/u_buffer_read.word[0]$_DFF_P_/CLK, skew 73.9 ps down to u_corner_turn.g_lane[3].g_slot[1].read_q$_SDFF_PN0_/CLK: insertion over 600 ps
    CHECK FAIL
 
+The Gray pointer check passed (``CHECK PASS``); the arrival spreads that
+it printed, per bus and corner, were::
+
+   gray slow: write pointer arrivals spread 9.4 ps, u_buffer_read.u_write_sync.stage[5]$_DFF_P_/D to u_buffer_read.u_write_sync.stage[0]$_DFF_P_/D
+   gray slow: read pointer arrivals spread 18.5 ps, u_buffer_write.u_read_sync.stage[4]$_DFF_P_/D to u_buffer_write.u_read_sync.stage[6]$_DFF_P_/D
+   gray fast: write pointer arrivals spread 5.5 ps, u_buffer_read.u_write_sync.stage[5]$_DFF_P_/D to u_buffer_read.u_write_sync.stage[1]$_DFF_P_/D
+   gray fast: read pointer arrivals spread 16.1 ps, u_buffer_write.u_read_sync.stage[4]$_DFF_P_/D to u_buffer_write.u_read_sync.stage[6]$_DFF_P_/D
+
+The cell mix check passed: ``rxc_top: 23384 cells: LVT 7886
+(33.7%), RVT 15498 (66.3%), SLVT 0 (0.0%)``. The scan shift simulation
+was not run on this layout.
+
 Flat timing misses on the same func path as the sign-off, 50 ps deeper
 (the partition's input path), and in shift inside the partitions, between
 the Gray pointers' sides (-86.5 ps, against -705.0 ps on run top-route-8
