@@ -95,3 +95,61 @@ from ``scan_in[14]`` into partition 3, -10.6 ps from partition 2 to
 one register, ``u_window.entry_q[0][19]``, hung on a branch buffer of the
 tree 26 ps before every other top register; this run's tree has no such
 register, and its skew is within the 100 ps limit at both corners.
+
+ECO round
+---------
+
+Sign-off on this layout (run signoff-top-4) left func setup (-74.7 ps),
+shift hold on ports at every corner (worst -20.5 ps, fast) and clock slew
+at the typical corner (79.9 ps against 60 ps). The ECO round
+(``flow/rxc_top/eco.tcl``) was reworked through these attempts, each on
+``5_route.odb``, each stopped before or during its detailed route once a
+flaw showed:
+
+- Commit 4382b2c, on the flow's own extraction, LVT and RVT only: the func
+  step's setup repair stopped at -27.9 ps on its estimate (4 resizes, 46
+  pin swaps, ``RSZ-0062``); 31 hold buffers took func hold from -1.3 ps to
+  +10.0 ps.
+- Commit f5231f0, with SLVT allowed: the same -27.9 ps and one VT swap.
+  The SLVT Liberty cells had been read before their LEF masters and were
+  marked dont_use (``ORD-2056: The following 404 liberty cell(s) do not
+  have LEF masters``). Commit c5a3eee reads the database first: +0.4 ps
+  with 33 cells swapped to SLVT, and with a 15 ps setup margin (commit
+  5c4cb2b) +15.1 ps with 66.
+- Sign-off read shift hold misses at the slow and typical corners that the
+  flow's report did not show. Sign-off loads one corner a session, and
+  the port budgets count from the register nearest the mean clock arrival
+  of the corners loaded. The shift step now runs once for each corner
+  (commit ace498e), on sign-off's parasitics (commit de240bd).
+- In a session on sign-off's layout and typical parasitics, the flow's
+  libraries gave a worst shift hold of +1.0 ps and another reference
+  register than sign-off's. The kit's clock gate view has a falling-only
+  arc whose condition OpenSTA lets disable the default arc, so with SE
+  held at 1 the registers behind a gate go untimed; sign-off reads a copy
+  without that condition. The ECO reads such a copy too (commit 0b77d0b);
+  its fast shift step then read -18.0 ps before repair.
+- With the func step first and the shift steps holding every net with
+  less than 130 ps of func setup slack dont_touch, the fast step left
+  -16.5 ps on port paths into the result FIFO. Commit 86aff20 runs the
+  shift steps first, without held nets, and the func step last.
+- Sign-off's clock slew miss: the func step splits a clock net whose
+  registers read over 60 ps at the slow corner in two halves behind
+  BUFx12f buffers (commits d79cf6d, c608bf1). It split the branch
+  buffer's net (23 registers, 86.4 ps at the slow corner) and one leaf
+  (2 registers, 71.3 ps).
+
+The round of commit 86aff20, on sign-off's parasitics of run
+signoff-top-4 (``make top-eco
+TOP_ECO_PARASITICS=<signoff-top-4>/parasitics``)::
+
+   eco shift: before, fast setup WNS 625.4 ps, hold WNS -21.6 ps
+   eco shift: after, with the changed nets unextracted, fast ... hold WNS 10.0 ps    (20 delay cells)
+   eco shift: before, typical setup WNS 517.5 ps, hold WNS 15.6 ps                   (no change)
+   eco shift: before, slow setup WNS 316.8 ps, hold WNS 22.7 ps                      (no change)
+   eco func: before, slow setup WNS -101.9 ps, hold WNS 22.7 ps, fast ... hold WNS 5.7 ps
+   eco func: 2 clock nets split
+   eco func: after, with the changed nets unextracted, slow setup WNS 15.1 ps, hold WNS 27.6 ps, fast setup WNS 206.0 ps, hold WNS 10.0 ps
+   (84 cells swapped to SLVT, 14 delay cells; 103 cells new, moved or resized, 270 nets to route again)
+
+The shift steps' delay cells cost func setup 27.2 ps (-74.7 ps to
+-101.9 ps), which the func step repaired.
