@@ -151,5 +151,6 @@ TOP_ECO_PARASITICS=<signoff-top-4>/parasitics``)::
    eco func: after, with the changed nets unextracted, slow setup WNS 15.1 ps, hold WNS 27.6 ps, fast setup WNS 206.0 ps, hold WNS 10.0 ps
    (84 cells swapped to SLVT, 14 delay cells; 103 cells new, moved or resized, 270 nets to route again)
 
-The shift steps' delay cells cost func setup 27.2 ps (-74.7 ps to
--101.9 ps), which the func step repaired.
+Read after the shift steps, with their changed nets unextracted, func
+setup was -101.9 ps against -74.7 ps before them; the func step repaired
+it on that reading.
