@@ -154,3 +154,32 @@ TOP_ECO_PARASITICS=<signoff-top-4>/parasitics``)::
 Read after the shift steps, with their changed nets unextracted, func
 setup was -101.9 ps against -74.7 ps before them; the func step repaired
 it on that reading.
+
+The detailed route of the changed nets (``TOP_ECO_STEP=route``) took its
+first iteration over the whole top, as the earlier form did on run
+top-route-4: after pin access (3 min 59 s), the router's own lines read::
+
+   Completing 30% with 508 violations.
+   elapsed time = 00:11:08, memory = 14007.95 (MB).
+   Completing 40% with 740 violations.
+   elapsed time = 00:19:08, memory = 14500.96 (MB).
+   Completing 50% with 740 violations.
+   elapsed time = 00:20:41, memory = 13896.97 (MB).
+   Completing 60% with 967 violations.
+
+It was stopped there at the end of the session, so no ECO'd layout exists
+and none was signed off. With every unchanged cell locked the violations
+stay under a tenth of a full route's first iteration (12,824), but the
+iteration still walks the whole die.
+
+Next
+----
+
+- Route the ECO round to its end (``make top-eco``, then
+  ``TOP_ROUTED=5_eco make top-gds``) and run the whole sign-off on it.
+- Read the sequential views without the clock gate's falling-arc
+  condition in every stage, as the ECO does, so that the shift hold stage
+  before routing sees the registers behind clock gates; that changes
+  ``flow/common/views.tcl`` and reruns both levels.
+- Keep registers off the tree's branch buffers in the clock tree stage,
+  rather than splitting their nets in the ECO.

@@ -47,18 +47,19 @@ func path and, in shift, the Gray pointers inside the partitions (-86.5 ps,
 against -705.0 ps before the scan trunk).
 
 An ECO round for the top is committed and has not yet produced a routed
-layout (`flow/rxc_top/eco.tcl`, `make top-eco`, commit 0b77d0b and
-later): on sign-off's parasitics of run top-route-11 its func step, with
-SLVT cells allowed, took func setup from -74.7 ps to +15.1 ps and func
-hold from -1.3 ps to +10.0 ps on the extraction with its 117 new or
-changed cells unextracted, and split the two clock nets whose registers
-read over 60 ps of slew at the slow corner. Its shift steps, one corner a
-session, left -16.5 ps of shift hold at the fast corner, on port paths
-whose nets it holds for func setup. The flow's own shift sessions (the
-shift hold stage and the final report) read the kit's clock gate view,
-with which OpenSTA leaves the registers behind a gate untimed when SE is
-held at 1; the ECO reads a copy without that condition, as sign-off does,
-and the other stages do not yet.
+layout (`flow/rxc_top/eco.tcl`, `make top-eco`, commit 86aff20). On
+sign-off's parasitics of run signoff-top-4 it repairs shift hold one
+corner a session, as sign-off reads it, then func with SLVT cells allowed,
+and splits the clock nets whose registers see too much slew; on the
+extraction with its changed nets unextracted it read shift hold +10.0 ps
+(fast), func setup +15.1 ps and func hold +10.0 ps (fast) after repair
+(run top-route-11's record). Its detailed route took a first iteration over
+the whole top (967 markers at 60% after 20.7 minutes on eight threads)
+and was stopped at the end of the session. The flow's shift sessions
+before routing (the shift hold stage and the final report) read the kit's
+clock gate view, with which OpenSTA leaves the registers behind a gate
+untimed when SE is held at 1; the ECO reads a copy without that
+condition, as sign-off does, and the other stages do not yet.
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
@@ -114,9 +115,7 @@ review finding or a failing test, named in its commit.
   the port budgets count from another register than sign-off's. They
   read the kit's view through `flow/common/views.tcl`, which every stage
   of both levels reads; the ECO reads a copy without the gate's
-  falling-arc condition, as sign-off does. The ECO's shift steps hold
-  every net with less than 130 ps of func setup slack, which left -16.5 ps
-  at the fast corner on port paths into the result FIFO.
+  falling-arc condition, as sign-off does.
 - The clock tree hangs 23 registers on a branch buffer (clock slew 79.9 ps
   at the typical corner against 60 ps), and on run top-route-9 one
   register; the ECO round splits such nets, and the tree builder's
@@ -126,9 +125,9 @@ review finding or a failing test, named in its commit.
   -705.0 ps before the scan trunk), which the partition's own run and the
   sign-off through its views do not see.
 - The top's detailed route of an ECO round has not yet been seen to end:
-  on run top-route-4's layout an earlier form, which let legalisation
-  move every cell, rerouted the whole top; the present round locks every
-  unchanged cell.
+  with every unchanged cell locked, its first iteration still walks the
+  whole top (967 markers at 60% after 20.7 minutes on eight threads, run
+  top-route-11's record), where run top-route-4's earlier form had 20,342.
 - Detailed routing of the top runs on 14 threads (8,766 s on run
   top-route-11).
 - `make signoff` has run from a clean checkout through the partition's
