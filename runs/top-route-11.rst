@@ -167,7 +167,7 @@ top-route-4: after pin access (3 min 59 s), the router's own lines read::
    elapsed time = 00:20:41, memory = 13896.97 (MB).
    Completing 60% with 967 violations.
 
-It was stopped there at the end of the session, so no ECO'd layout exists
+It was stopped there, so no ECO'd layout exists
 and none was signed off. With every unchanged cell locked the violations
 stay under a tenth of a full route's first iteration (12,824), but the
 iteration still walks the whole die.

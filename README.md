@@ -55,7 +55,7 @@ extraction with its changed nets unextracted it read shift hold +10.0 ps
 (fast), func setup +15.1 ps and func hold +10.0 ps (fast) after repair
 (run top-route-11's record). Its detailed route took a first iteration over
 the whole top (967 markers at 60% after 20.7 minutes on eight threads)
-and was stopped at the end of the session. The flow's shift sessions
+and was stopped before its end. The flow's shift sessions
 before routing (the shift hold stage and the final report) read the kit's
 clock gate view, with which OpenSTA leaves the registers behind a gate
 untimed when SE is held at 1; the ECO reads a copy without that
