@@ -86,7 +86,10 @@ top-route: top-grt-shift
 # fast, typical and slow corners, then a func step, each on sign-off's
 # parasitics of the routed layout (a sign-off run on the final stage of
 # TOP_ROUTED=5_route; TOP_ECO_PARASITICS names its parasitics folder), and
-# one detailed route of every changed net. The final stage takes its
+# one detailed route of every changed net, on the route stage's thread
+# count, since the router's first iteration walks the whole top again
+# (60% of it in 20.7 minutes on eight threads in the ECO round on run
+# top-route-11). The final stage takes its
 # result with TOP_ROUTED=5_eco.
 TOP_ROUTED ?= 5_route
 TOP_ECO_PARASITICS ?= build/signoff/rxc_top/parasitics
@@ -106,7 +109,7 @@ top-eco-repair: top-route
 
 top-eco: top-eco-repair
 	@flow/common/run_when_changed.sh $(top_build)/5_eco.odb \
-	  "$(call top_eco_run,route,5_eco_func,5_eco)" \
+	  "$(subst -threads $(top_route_threads),-threads $(top_detail_route_threads),$(call top_eco_run,route,5_eco_func,5_eco))" \
 	  $(top_build)/5_eco_func.odb $(top_eco_deps)
 
 # final layout with its reports in both modes
