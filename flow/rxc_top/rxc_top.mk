@@ -109,8 +109,9 @@ top-eco-repair: top-route
 
 top-eco: top-eco-repair
 	@flow/common/run_when_changed.sh $(top_build)/5_eco.odb \
-	  "$(subst -threads $(top_route_threads),-threads $(top_detail_route_threads),$(call top_eco_run,route,5_eco_func,5_eco))" \
-	  $(top_build)/5_eco_func.odb $(top_eco_deps)
+	  "TOP_ECO_IN=5_eco_func TOP_ECO_OUT=5_eco TOP_ECO_ROUTE_NETS=flow/rxc_top/eco_route_nets.txt TOP_BUILD=$(top_build) \
+	   $(subst -threads $(top_threads),-threads $(top_detail_route_threads),$(top_openroad)) -log $(top_build)/5_eco.log flow/rxc_top/eco_route.tcl" \
+	  $(top_build)/5_eco_func.odb flow/rxc_top/eco_route.tcl flow/rxc_top/eco_route_nets.txt flow/rxc_top/load.tcl $(top_common)
 
 # final layout with its reports in both modes
 top-final: $(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)
