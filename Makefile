@@ -85,6 +85,9 @@ signoff:
 	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane,signoff run rxc_lane)
 	@$(call signoff_step,$(MAKE) top-gds,top to GDS)
+	@# the top's ECO round reads the parasitics of a first sign-off run of its own, whose verdict does not count
+	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top_before_eco > build/signoff/rxc_top_before_eco.log 2>&1 || true
+	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics,top ECO round and its GDS)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top,signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
 	@$(call signoff_step,$(MAKE) scan-shift,scan shift through every chain)
