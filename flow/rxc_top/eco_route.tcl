@@ -14,6 +14,15 @@ source [file dirname [info script]]/load.tcl
 # - nets whose wires meet a pin at another access point than the pin's
 #   preferred one after a fresh pin_access on the repaired database (two
 #   nets there).
+# - a line '*' takes the wires off every signal and clock net, so that the
+#   router routes the whole top again on the repaired global route's guides.
+#   With the first net listed, the route stopped so again, in the same
+#   iteration, at the next register of the same scan chain
+#   (u_coef_store.g_bank[1].bank_q[21]$_DFF_P_/SI). Both pins are SI pins of
+#   SDFHx1, whose layout has M2 shapes, as have the D, SE and SI pins of every
+#   one of the top's 4,567 SDFHx1 registers (6,685 routed nets), so listing
+#   nets pin by pin could take a route of 48 minutes each; the route stage
+#   routed the same guides from no wires without that error.
 set input $top_build/$::env(TOP_ECO_IN).odb
 set output $::env(TOP_ECO_OUT)
 read_db $input
@@ -27,6 +36,19 @@ foreach line [split [read $file] \n] {
   if {$name eq ""} {
     continue
   }
+  if {$name eq "*"} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    continue
+  }
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco route: no net $name in [file tail $input]"
@@ -38,7 +60,7 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-puts "eco route: wires taken off $destroyed listed nets"
+puts "eco route: wires taken off $destroyed nets"
 
 set violations $top_build/${output}_drc.rpt
 file delete $violations
@@ -52,7 +74,7 @@ close $file
 global_connect
 check_supplies_or_fail {VDD VSS}
 set file [open $top_build/$output.rpt w]
-puts $file "eco route: $destroyed listed nets rerouted besides the changed ones; detailed route, $markers violation markers"
+puts $file "eco route: wires taken off $destroyed nets besides the changed ones; detailed route, $markers violation markers"
 close $file
 puts "eco route: detailed route, $markers violation markers"
 if {$markers != 0} {
