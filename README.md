@@ -182,7 +182,9 @@ the top, and runs `signoff run --early` on the placed partition and the
 synthesized top.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at `rxc_lane`
-and then at `rxc_top`, and then the project's own checks (`doc/checks.rst`):
+and then at `rxc_top`, each level once before and once after its ECO round
+(which reads the parasitics of the first run; only the second run's verdict
+counts), and then the project's own checks (`doc/checks.rst`):
 flat timing across the hierarchy, the clock trees of both levels together,
 the Gray pointer buses, the cell mix, the scan shift through every chain and
 the four-state reset simulation. It takes hours and runs outside CI. Every
