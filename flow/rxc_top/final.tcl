@@ -7,7 +7,14 @@ set top_vts {LVT RVT SLVT}
 load_top $top_build/$::env(TOP_ROUTED).odb
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so each gets its own fillers:
+# with the ECO round's SLVT cells and LVT and RVT fillers only, the placer
+# stopped (DPL-0050: No fillers found for SLVTN).
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies_or_fail {VDD VSS}
@@ -16,7 +23,7 @@ check_macros_or_fail
 # The router's patches are lost in extraction, so the layout is written first.
 write_db $top_build/6_final.odb
 write_def $top_build/6_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} \
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] \
   $top_build/6_final.v
 
 # extraction, one rule set for every corner
