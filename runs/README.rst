@@ -490,5 +490,18 @@ memories' typical-only views, so they are estimates.
      - 
      - ``signoff-top-4.rst``
 
+   * - top-eco-1
+     - rxc_top
+     - 8fe9966
+     - final, extracted (ECO round of commit 86aff20 on top-route-11, on signoff-top-4's parasitics; every net routed again by the ECO route step of commit 4067917; func; shift hold +22.2 / +4.8; no slew violation; core_clk skew 73.8 slow)
+     - -13.9
+     - -40.5
+     - +22.2 / +3.4
+     - 0
+     - 0
+     - 
+     - 
+     - ``top-eco-1.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

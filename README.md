@@ -12,7 +12,7 @@ and the result stream. The core clock is 1.0625 GHz (941 ps).
 
 ![rxc_lane routed](runs/img/rxc_lane_route.png)
 
-![rxc_top routed, run top-route-11](runs/img/rxc_top_route.png)
+![rxc_top routed, run top-eco-1](runs/img/rxc_top_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the chip's integration notes in
@@ -46,16 +46,19 @@ insertion, 601.2 ps, misses 600 ps by 1.2 ps. Flat timing misses the same
 func path and, in shift, the Gray pointers inside the partitions (-86.5 ps,
 against -705.0 ps before the scan trunk).
 
-An ECO round for the top is committed and has not yet produced a routed
-layout (`flow/rxc_top/eco.tcl`, `make top-eco`, commit 86aff20). On
-sign-off's parasitics of run signoff-top-4 it repairs shift hold one
-corner a session, as sign-off reads it, then func with SLVT cells allowed,
-and splits the clock nets whose registers see too much slew; on the
-extraction with its changed nets unextracted it read shift hold +10.0 ps
-(fast), func setup +15.1 ps and func hold +10.0 ps (fast) after repair
-(run top-route-11's record). Its detailed route took a first iteration over
-the whole top (967 markers at 60% after 20.7 minutes on eight threads)
-and was stopped before its end. The flow's shift sessions
+The top's ECO round (`flow/rxc_top/eco.tcl`, commit 86aff20) is routed
+with no marker, filled and streamed to GDS (run top-eco-1, files of commit
+3720ceb). On sign-off's parasitics of run signoff-top-4 it repairs shift
+hold one corner a session, as sign-off reads it, then func with SLVT cells
+allowed, and splits the clock nets whose registers see too much slew. Its
+route of the changed nets alone stopped twice with DRT-1231 on untouched
+scan nets, so the route step (`flow/rxc_top/eco_route.tcl`) routes every
+net again on the repaired global route (2 h on 14 threads). The flow's
+final report on that layout reads func setup -13.9 ps (six endpoints,
+against -74.7 ps before the round), func hold +3.4 ps and shift hold
++4.8 ps at the fast corner, and 73.8 ps of skew; sign-off has not yet run
+on it, so the sign-off figures below are still run signoff-top-4's on the
+layout before the round. The flow's shift sessions
 before routing (the shift hold stage and the final report) read the kit's
 clock gate view, with which OpenSTA leaves the registers behind a gate
 untimed when SE is held at 1; the ECO reads a copy without that
@@ -69,7 +72,9 @@ signoff-lane-5. Run top-route-11 continued run top-route-10's build (the
 flow of commit 515a193) from its global route with the shift hold stage of
 commit 463f771; its final stage and GDS ran with the files of commit
 4382b2c. Run signoff-top-4 ran the configuration of commit f5231f0 on it,
-and the own checks on signoff-top-4 used the scripts of that commit. The
+and the own checks on signoff-top-4 used the scripts of that commit. Run
+top-eco-1 routed the ECO round on top-route-11's layout with the files of
+commit 3720ceb. The
 scan shift figures are from run top-route-8 (flow of commit 675b2ff); the
 scan shift was not run on top-route-11. Earlier top runs are described in
 `runs/top-route-8.rst` and `runs/signoff-top-3.rst`.
@@ -83,11 +88,11 @@ scan shift was not run on top-route-11. Earlier top runs are described in
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | -74.7 ps setup (func); hold met in func, -5.6 / -11.7 / -20.5 ps in shift (slow, typical, fast); flat across the levels -124.8 ps setup (func), -86.5 ps hold (shift) | signoff-top-4, `check_flat_timing.py` on it |
+| setup and hold, rxc_top | at least 0 | -74.7 ps setup (func); hold met in func, -5.6 / -11.7 / -20.5 ps in shift (slow, typical, fast); flat across the levels -124.8 ps setup (func), -86.5 ps hold (shift). After the ECO round, in the flow's final report only: -13.9 ps setup (func, slow), hold +3.4 ps (func) and +4.8 ps (shift) at the fast corner | signoff-top-4, `check_flat_timing.py` on it; top-eco-1's final report |
 | core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 601.2 ps, 73.9 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-4 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0% (rxc_top) | lane-final-4, top-route-11's final report |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0.1% (rxc_top) | lane-final-4, top-eco-1's final report |
 | static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 1.86% VDD, 1.86% VSS (rxc_top, on the bump map) | signoff-lane-5, signoff-top-4 |
 | scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-route-8 and lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
@@ -124,10 +129,16 @@ review finding or a failing test, named in its commit.
   pointers' two sides (-86.5 ps at the slow corner, run signoff-top-4;
   -705.0 ps before the scan trunk), which the partition's own run and the
   sign-off through its views do not see.
-- The top's detailed route of an ECO round has not yet been seen to end:
-  with every unchanged cell locked, its first iteration still walks the
-  whole top (967 markers at 60% after 20.7 minutes on eight threads, run
-  top-route-11's record), where run top-route-4's earlier form had 20,342.
+- The ECO'd top (run top-eco-1) has had no sign-off run. Its flow report
+  still misses func setup at six endpoints (-13.9 ps, TNS -40.5 ps), four
+  of them on the paths from `u_pass.current_slot` into the partitions'
+  `mx_a` and `mx_b` pins.
+- The ECO round's route of the changed nets alone stopped twice with
+  DRT-1231 (a pin without access point) on scan nets that had not changed,
+  in its third iteration; its cause is not understood, and the route step
+  now routes every net again (1 h 59 min on 14 threads, run top-eco-1).
+  `eco.tcl` still holds its former route step, which `make` no longer
+  calls.
 - Detailed routing of the top runs on 14 threads (8,766 s on run
   top-route-11).
 - `make signoff` has run from a clean checkout through the partition's
