@@ -108,11 +108,30 @@ wires no longer holds exactly: the worst path's last gate,
 the flow's own extraction and its two corners loaded in one session;
 sign-off reads with its own parasitics, one corner a session.
 
+Scan shift
+----------
+
+``make scan-shift`` on this run's final netlists and the partition's of
+run lane-final-4 (304 s for the top)::
+
+   rxc_lane ... SCAN PASS
+   rxc_top build/flow/rxc_top/6_final.v build/flow/rxc_lane/6_final.v ...
+     shift 3796 cycles with initial state 0: 3 s
+     shift 3796 cycles with initial state 1: 4 s
+      0  lane_rclk0   3219     3219  inverting
+      1  core_clk     1793     1793  inverting
+      ...
+     16  core_clk     2343     2343  inverting
+     17  core_clk     2343     2343  inverting
+   SCAN PASS
+
+All 18 top chains, through the partitions, shift with both initial
+states; the ECO's delay cells on scan paths left the chains intact.
+
 Next
 ----
 
-- Run the whole sign-off on this layout, then the own checks and the scan
-  shift simulation on it.
+- Run the whole sign-off on this layout, then the own checks on it.
 - ``eco.tcl`` still holds its former route step (``TOP_ECO_STEP=route``),
   which ``make`` no longer calls; removing it changes the repair steps'
   inputs and reruns them, so it stays until the next ECO round.

@@ -75,8 +75,8 @@ commit 463f771; its final stage and GDS ran with the files of commit
 and the own checks on signoff-top-4 used the scripts of that commit. Run
 top-eco-1 routed the ECO round on top-route-11's layout with the files of
 commit 3720ceb. The
-scan shift figures are from run top-route-8 (flow of commit 675b2ff); the
-scan shift was not run on top-route-11. Earlier top runs are described in
+scan shift figures are from run top-eco-1 (`make scan-shift` with the files
+of commit 3720ceb); the scan shift was not run on top-route-11. Earlier top runs are described in
 `runs/top-route-8.rst` and `runs/signoff-top-3.rst`.
 
 
@@ -94,7 +94,7 @@ scan shift was not run on top-route-11. Earlier top runs are described in
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
 | SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0.1% (rxc_top) | lane-final-4, top-eco-1's final report |
 | static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 1.86% VDD, 1.86% VSS (rxc_top, on the bump map) | signoff-lane-5, signoff-top-4 |
-| scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-route-8 and lane-final-4 |
+| scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-eco-1 and lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
 The top's figures rest on the partition's timing views and on the memories'
