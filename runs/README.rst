@@ -503,5 +503,18 @@ memories' typical-only views, so they are estimates.
      - 
      - ``top-eco-1.rst``
 
+   * - top-eco-1 sign-off, slack and clocks only
+     - rxc_top
+     - 8fe9966
+     - ``signoff run --only slack,clocks`` on top-eco-1, no sign-off (slack open: func setup -16.0 at 8 endpoints, shift hold -3.1 fast at one port path; clocks failed only on the stale pending row, since removed)
+     - -16.0
+     - 
+     - -3.1 (shift, fast)
+     - 
+     - 
+     - 
+     - 
+     - ``top-eco-1.rst``
+
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

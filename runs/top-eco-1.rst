@@ -108,6 +108,33 @@ wires no longer holds exactly: the worst path's last gate,
 the flow's own extraction and its two corners loaded in one session;
 sign-off reads with its own parasitics, one corner a session.
 
+Sign-off's slack and clocks checks
+----------------------------------
+
+``signoff run signoff/rxc_top.toml -j 10 --only slack,clocks`` (its own
+folder; a partial run, so no sign-off) on this layout, 1,752 s. Its lines::
+
+   OPEN  slack        40 of 42 items passed, 1257 s
+           fail setup/func/SS: -0.015975 ns (at least 0), cmd_valid to u_command.g_entry[0].u_entry_gate.u_icg/ENA; 8 of 11909 endpoints miss, by 0.0723 ns in all
+           fail hold/shift/FF: -0.003069 ns (at least 0), res_ready to u_result.res_valid$_SDFF_PN0_/D; 1 of 11901 endpoints miss, by 0.003069 ns in all
+   FAIL  clocks       10 of 11 items passed, 1752 s
+           fail pending/*: nothing fails under the pending row rxc_top:clocks: remove the row
+   figures: period_ns=0.941 setup_slack_ns=-0.015975 hold_slack_ns=-0.003069
+
+Against run signoff-top-4 on the layout before the round: func setup
+-74.7 ps at 45 endpoints became -16.0 ps at 8; shift hold -5.6, -11.7 and
+-20.5 ps at the slow, typical and fast corners became a single -3.1 ps at
+the fast corner; the output hold miss at ``scan_out[8]`` and the clock
+slew miss (79.9 ps against 60 ps) are gone, so the pending row for clocks
+is removed. Of the eight func setup misses, the report lists five: three
+from the ``cmd_valid`` port into ``u_command`` (two clock gate enables
+and ``held_q[1]``: -16.0, -15.3, -8.0 ps), which the flow's report read at
+-4.8 ps and better, and two from ``u_pass.current_slot[0]`` into
+partition 1 (-13.9 and -8.8 ps, as the flow read them). The remaining
+shift hold miss is the port path that run signoff-top-4 missed at the slow
+corner. The other checks (drc, ir, LVS, power, the benches and the rest)
+have not run on this layout.
+
 Scan shift
 ----------
 
@@ -132,6 +159,9 @@ Next
 ----
 
 - Run the whole sign-off on this layout, then the own checks on it.
+- Func setup on the ``cmd_valid`` port paths: sign-off reads them 11 ps
+  worse than the flow's final report; a further ECO round on this run's
+  sign-off parasitics would read them as sign-off does.
 - ``eco.tcl`` still holds its former route step (``TOP_ECO_STEP=route``),
   which ``make`` no longer calls; removing it changes the repair steps'
   inputs and reruns them, so it stays until the next ECO round.

@@ -35,12 +35,12 @@ the benches on RTL and netlists, coverage, mutants, crossings, LVS, drc,
 the grid, power, ir (1.86% on both rails against 2.0%), routing and the SDC
 checks pass. ir and electrical failed only on pending rows that had
 nothing left under them, and those rows are removed; levels failed only
-because that run's second checkout held no run of the partition. Open, each
-in `signoff/pending`: slack (func setup -74.7 ps from
-`u_pass.current_slot[1]` into partition 2's `mx_a` pins; shift hold on
-ports at every corner, worst -20.5 ps at the fast corner) and clocks
-(clock slew up to 79.9 ps against 60 ps at the typical corner at 23
-registers that hang on one branch buffer of the tree). The tree reads 74.7
+because that run's second checkout held no run of the partition. Open on
+that run: slack (func setup -74.7 ps from `u_pass.current_slot[1]` into
+partition 2's `mx_a` pins; shift hold on ports at every corner, worst
+-20.5 ps at the fast corner) and clocks (clock slew up to 79.9 ps against
+60 ps at the typical corner at 23 registers that hang on one branch buffer
+of the tree); the ECO round below took the clock slew miss away. The tree reads 74.7
 ps of skew in the flow's report and 73.9 ps in the own check, whose
 insertion, 601.2 ps, misses 600 ps by 1.2 ps. Flat timing misses the same
 func path and, in shift, the Gray pointers inside the partitions (-86.5 ps,
@@ -56,8 +56,13 @@ scan nets, so the route step (`flow/rxc_top/eco_route.tcl`) routes every
 net again on the repaired global route (2 h on 14 threads). The flow's
 final report on that layout reads func setup -13.9 ps (six endpoints,
 against -74.7 ps before the round), func hold +3.4 ps and shift hold
-+4.8 ps at the fast corner, and 73.8 ps of skew; sign-off has not yet run
-on it, so the sign-off figures below are still run signoff-top-4's on the
++4.8 ps at the fast corner, and 73.8 ps of skew. Sign-off's slack and
+clocks checks alone (a partial run, so no sign-off) read func setup
+-16.0 ps at 8 endpoints, led by the `cmd_valid` port's paths into
+`u_command`, and shift hold -3.1 ps at one port path (fast), against
+-74.7 ps and -20.5 ps before the round; the clock slew miss is gone and
+its pending row removed. The whole sign-off has not run on the ECO'd
+layout, so the other sign-off figures below are run signoff-top-4's on the
 layout before the round. The flow's shift sessions
 before routing (the shift hold stage and the final report) read the kit's
 clock gate view, with which OpenSTA leaves the registers behind a gate
@@ -88,7 +93,7 @@ of commit 3720ceb); the scan shift was not run on top-route-11. Earlier top runs
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | -74.7 ps setup (func); hold met in func, -5.6 / -11.7 / -20.5 ps in shift (slow, typical, fast); flat across the levels -124.8 ps setup (func), -86.5 ps hold (shift). After the ECO round, in the flow's final report only: -13.9 ps setup (func, slow), hold +3.4 ps (func) and +4.8 ps (shift) at the fast corner | signoff-top-4, `check_flat_timing.py` on it; top-eco-1's final report |
+| setup and hold, rxc_top | at least 0 | after the ECO round: -16.0 ps setup (func, slow, 8 endpoints); hold met in func, -3.1 ps in shift (fast, one port path). Before it: -74.7 ps setup (func); -5.6 / -11.7 / -20.5 ps shift hold (slow, typical, fast); flat across the levels -124.8 ps setup (func), -86.5 ps hold (shift) | slack check of signoff run `--only slack,clocks` on top-eco-1; signoff-top-4 and `check_flat_timing.py` on it |
 | core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 601.2 ps, 73.9 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-4 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
@@ -122,17 +127,20 @@ review finding or a failing test, named in its commit.
   of both levels reads; the ECO reads a copy without the gate's
   falling-arc condition, as sign-off does.
 - The clock tree hangs 23 registers on a branch buffer (clock slew 79.9 ps
-  at the typical corner against 60 ps), and on run top-route-9 one
-  register; the ECO round splits such nets, and the tree builder's
-  clustering that leaves them is not changed.
+  at the typical corner against 60 ps on run signoff-top-4), and on run
+  top-route-9 one register; the ECO round splits such nets (sign-off's
+  clocks check passes on run top-eco-1), and the tree builder's clustering
+  that leaves them is not changed.
 - Flat timing misses in shift inside the partitions, between the Gray
   pointers' two sides (-86.5 ps at the slow corner, run signoff-top-4;
   -705.0 ps before the scan trunk), which the partition's own run and the
   sign-off through its views do not see.
-- The ECO'd top (run top-eco-1) has had no sign-off run. Its flow report
-  still misses func setup at six endpoints (-13.9 ps, TNS -40.5 ps), four
-  of them on the paths from `u_pass.current_slot` into the partitions'
-  `mx_a` and `mx_b` pins.
+- The ECO'd top (run top-eco-1) has had only sign-off's slack and clocks
+  checks: func setup -16.0 ps at 8 endpoints (the `cmd_valid` port's paths
+  into `u_command`, which the flow's report read 11 ps better, and
+  `u_pass.current_slot[0]` into partition 1) and shift hold -3.1 ps at
+  `res_ready`, fast. The whole sign-off, the own checks and a further ECO
+  round on its parasitics have not run.
 - The ECO round's route of the changed nets alone stopped twice with
   DRT-1231 (a pin without access point) on scan nets that had not changed,
   in its third iteration; its cause is not understood, and the route step
