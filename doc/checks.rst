@@ -305,7 +305,26 @@ The constraints of each mode are the top's ``func.sdc`` and ``shift.sdc``. In
 the sections ``buffer pointers``, ``lane reset level`` and ``buffer words`` of
 the partition's ``func.sdc`` are taken from the committed file, with its
 periods, and read under ``current_instance``. A missing section fails the
-check. ``shift`` needs none, because one scan clock reaches every flop.
+check. ``shift`` takes none of them, because one scan clock reaches every
+flop.
+
+In ``shift`` the case analysis holds ``scan_en`` at 1, so every scan flop
+stores its ``SI`` and the value at its ``D`` pin is not stored (the cell's
+function is SE ? SI : D). The kit's scan flops give their ``D`` checks
+Liberty conditions on ``!SE``, which the case analysis turns off, but each
+also carries an unconditioned copy of the check, which OpenSTA keeps. The
+check therefore sets the paths to ``D`` false on each scan flop whose ``SE``
+pin the case analysis holds at 1, as OpenSTA's simulated value on that pin
+shows, and prints how many of all scan flops that is. A scan flop whose
+``SE`` is not held at 1 would not shift, and fails the check. ``SI``, the
+scan ports, the flops without scan and every other check stay timed. Both
+levels' own sign-off runs keep timing ``D`` in ``shift``. A capture cycle,
+in which ``scan_en`` is 0 and both sides of the partition's crossings run
+on the scan clock, is not one of the block's modes: on run top-eco-vt-1
+the flat ``shift`` analysis with ``D`` timed read hold misses of up to
+-78.2 ps at the crossings' first stages and words (slow corner), and of up
+to -40.8 ps from ``lane_data`` ports at the fast corner, all at ``D`` pins.
+A test program that pulses a capture must mask those flops.
 
 For each mode and corner the check prints the worst setup and hold slack,
 with endpoint, startpoint and total negative slack. OpenSTA's worst slack of
@@ -408,7 +427,7 @@ Bad inputs
 ``scripts/own_checks_selftest.py`` writes development inputs from the placed
 databases into ``build/checks/own/selftest/inputs`` (``--inputs DIR`` takes
 existing ones) and runs every check on them once at the slow corner, the
-flat timing in ``func`` only. It then makes one bad copy at a time and runs
+flat timing in ``func`` and in ``shift``. It then makes one bad copy at a time and runs
 the check on it. The check must fail with the line given below, and the run
 on the unchanged inputs must not show that line, so that the failure comes
 from the change. The bit used is ``u_buffer_read.u_write_sync.stage[3]`` and
@@ -438,6 +457,10 @@ about half an hour.
      - flat timing
      - constraints that name a port ``scan_mode_renamed``
      - func slow: cannot run
+   * - ``flat_shift_enable_free``
+     - flat timing
+     - the top's ``shift.sdc`` without its case analysis on ``scan_en``
+     - shift slow: scan flops have SE not held at 1
    * - ``gray_slow_bit``
      - Gray buses
      - as ``flat_slow_gray_bit``

@@ -13,6 +13,21 @@ MODES = {
 }
 
 
+def check_scan_enable(lines, check, report):
+    """In shift, every scan flop's SE must be held at 1; their D pins are then set false."""
+    counts = fields(lines, "SCAN_D")
+    if len(counts) != 1 or len(counts[0]) != 2 or not all(word.isdigit() for word in counts[0]):
+        report.fail(check, "no count of scan flops held in shift")
+        return
+    held, scan = map(int, counts[0])
+    if scan == 0:
+        report.fail(check, "no scan flop found")
+    elif held < scan:
+        report.fail(check, f"{scan - held} of {scan} scan flops have SE not held at 1, so they would not shift")
+    else:
+        report.note(check, f"SE held at 1 on all {scan} scan flops, their D pins not timed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane", type=Path, default=SIGNOFF / "rxc_lane")
@@ -47,13 +62,16 @@ def main():
             check = f"{mode} {corner}"
             work = args.work / f"{mode}_{corner}"
             try:
-                settings = design_settings(lane, top, corner, work, sdc[mode], MODES[mode][1])
+                settings = design_settings(lane, top, corner, work, sdc[mode], MODES[mode][1],
+                                           scan_d_free=(mode == "shift"))
                 lines = session("flat_timing", work, settings,
                                 ["own_sta_design.tcl", "flat_timing.tcl"])
             except CannotRun as problem:
                 report.fail(check, f"cannot run: {problem}")
                 continue
             check_annotation(lines, check, report)
+            if mode == "shift":
+                check_scan_enable(lines, check, report)
             slacks = {entry[0]: entry[1:] for entry in fields(lines, "SLACK")}
             for kind in ("setup", "hold"):
                 if kind not in slacks or slacks[kind][0] == "none" or len(slacks[kind]) != 4:

@@ -196,11 +196,13 @@ def main():
 
     # every check once on the inputs as they are, whose failures the bad inputs must not share
     flat = [sys.executable, str(SCRIPTS / "check_flat_timing.py"), *corner, "--mode", "func"]
+    flat_shift = [sys.executable, str(SCRIPTS / "check_flat_timing.py"), *corner, "--mode", "shift"]
     clocks = [sys.executable, str(SCRIPTS / "check_clock_tree.py"), *corner]
     gray = [sys.executable, str(SCRIPTS / "check_gray_bus.py"), *corner]
     cells = [sys.executable, str(SCRIPTS / "check_cell_mix.py")]
     base = {}
     for name, command in (("flat", flat + ["--lane", str(lane), "--top", str(top)]),
+                          ("flat_shift", flat_shift + ["--lane", str(lane), "--top", str(top)]),
                           ("clocks", clocks + ["--lane", str(lane), "--top", str(top)]),
                           ("gray", gray + ["--lane", str(lane)]),
                           ("cells", cells + ["--lane", str(ROOT / "build/flow/rxc_lane/4_place.odb"),
@@ -242,6 +244,25 @@ def main():
                        flat + ["--lane", str(lane), "--top", str(top), "--sdc", str(sdc),
                                "--work", str(sdc / "work")],
                        rf"^FAIL func {args.corner}: cannot run: .*scan_mode_renamed", base["flat"])
+
+    # In shift the check sets the scan flops' D pins false only where the
+    # case analysis holds SE at 1; with scan_en left free it must say so.
+    free_enable = out / "free_scan_enable"
+    free_enable.mkdir()
+    for mode in ("func", "shift"):
+        text = (ROOT / "flow" / "rxc_top" / f"{mode}.sdc").read_text()
+        if mode == "shift":
+            held = "set_case_analysis 1 [get_ports scan_en]\n"
+            if held not in text:
+                print("SELFTEST FAIL (the top's shift constraints no longer hold scan_en by that line)")
+                return 1
+            text = text.replace(held, "")
+        (free_enable / f"{mode}.sdc").write_text(text)
+    runner.expect_fail("flat_shift_enable_free",
+                       flat_shift + ["--lane", str(lane), "--top", str(top), "--sdc", str(free_enable),
+                                     "--work", str(free_enable / "work")],
+                       rf"^FAIL shift {args.corner}: [1-9]\d* of [1-9]\d* scan flops have SE not held at 1",
+                       base["flat_shift"])
 
     # gray bus
     runner.expect_fail("gray_slow_bit", gray + ["--lane", str(slow_bit / "rxc_lane"),

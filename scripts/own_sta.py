@@ -133,7 +133,7 @@ def session(name, work, settings, scripts, log_lines=None):
     return output
 
 
-def design_settings(lane, top, corner, work, mode_sdc, lane_sdc=None):
+def design_settings(lane, top, corner, work, mode_sdc, lane_sdc=None, scan_d_free=False):
     """Settings of a flat session: both netlists, the partition linked as a module."""
     parasitics = [[top.spef(corner), ""]] + [[lane.spef(corner), instance] for instance in LANES]
     settings = {
@@ -146,6 +146,7 @@ def design_settings(lane, top, corner, work, mode_sdc, lane_sdc=None):
         "lane_sdc": lane_sdc or "",
         "lane_sections": ["buffer pointers", "lane reset level", "buffer words"],
         "lanes": LANES,
+        "scan_d_free": 1 if scan_d_free else 0,
     }
     return settings
 

@@ -33,7 +33,7 @@ top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \
    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
   $(top_build)/$(3).odb flow/rxc_top/$(1).tcl $(top_common) $(top_sdc) $(top_lane_views) $(4)
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-grt-shift top-route top-eco-repair top-eco top-eco-vt top-final top-gds
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-grt-shift top-route top-eco-repair top-eco top-eco-vt top-eco-flat top-final top-gds
 
 top-standin:
 	@flow/common/run_when_changed.sh $(top_build)/standin/rxc_lane.lef \
@@ -131,8 +131,45 @@ top-eco-vt: top-eco
 	  flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
 	  $(addprefix $(TOP_VT_PARASITICS)/,SS.spef TT.spef FF.spef)
 
+# The flat-timing ECO round (eco_flat.py, eco_flat.tcl, eco_flat_route.tcl)
+# on the threshold-voltage round's layout. A flat session of both netlists
+# on sign-off's netlist and parasitics of that layout (TOP_FLAT_SIGNOFF, a
+# sign-off run's folder; TOP_FLAT_LANE, the partition's) chooses top
+# registers whose clock pins move up the tree, so that they launch their
+# paths into the partitions earlier; a session a scene then repairs hold
+# (func fast and slow, shift fast, typical and slow), and the changed nets
+# are routed. The final stage takes the result with TOP_ROUTED=5_eco_flat.
+TOP_FLAT_SIGNOFF ?= build/signoff/rxc_top_after_vt
+TOP_FLAT_LANE ?= build/signoff/rxc_lane
+top_flat_run = TOP_FLAT_STEP=$(1) TOP_FLAT_IN=$(2) TOP_FLAT_OUT=$(3) TOP_FLAT_MODE=$(4) TOP_FLAT_CORNER=$(5) \
+   TOP_FLAT_MOVES=$(top_build)/5_eco_flat_moves.txt TOP_FLAT_PARASITICS=$(TOP_FLAT_SIGNOFF)/parasitics \
+   TOP_FLAT_CHANGED=$(top_build)/5_eco_flat_changed.txt TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+   $(top_openroad) -log $(top_build)/$(3).log flow/rxc_top/eco_flat.tcl
+top_flat_session_deps := flow/rxc_top/eco_flat.py flow/rxc_top/eco_flat_paths.tcl scripts/own_sta.py \
+  scripts/own_sta_design.tcl flow/common/strict_sdc.tcl flow/rxc_top/func.sdc flow/rxc_lane/func.sdc \
+  $(TOP_FLAT_SIGNOFF)/parasitics/SS.spef $(TOP_FLAT_SIGNOFF)/layout/final.v \
+  $(TOP_FLAT_LANE)/layout/final.v $(TOP_FLAT_LANE)/parasitics/SS.spef
+top-eco-flat: top-eco-vt
+	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_moves.txt \
+	  "python3 flow/rxc_top/eco_flat.py --top $(TOP_FLAT_SIGNOFF) --lane $(TOP_FLAT_LANE) \
+	     --work $(top_build)/eco_flat --moves $(top_build)/5_eco_flat_moves.txt" \
+	  $(top_build)/5_eco_vt.odb $(top_flat_session_deps)
+	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat.odb \
+	  "$(call top_flat_run,move,5_eco_vt,5_eco_flat_move) \
+	   && $(call top_flat_run,hold,5_eco_flat_move,5_eco_flat_func_fast,func,fast) \
+	   && $(call top_flat_run,hold,5_eco_flat_func_fast,5_eco_flat_func_slow,func,slow) \
+	   && $(call top_flat_run,hold,5_eco_flat_func_slow,5_eco_flat_shift_fast,shift,fast) \
+	   && $(call top_flat_run,hold,5_eco_flat_shift_fast,5_eco_flat_shift_typical,shift,typical) \
+	   && $(call top_flat_run,hold,5_eco_flat_shift_typical,5_eco_flat_shift_slow,shift,slow) \
+	   && TOP_FLAT_IN=5_eco_flat_shift_slow TOP_FLAT_OUT=5_eco_flat TOP_BUILD=$(top_build) \
+	   $(subst -threads $(top_threads),-threads $(top_detail_route_threads),$(top_openroad)) -log $(top_build)/5_eco_flat.log flow/rxc_top/eco_flat_route.tcl" \
+	  $(top_build)/5_eco_vt.odb $(top_build)/5_eco_flat_moves.txt flow/rxc_top/eco_flat.tcl \
+	  flow/rxc_top/eco_flat_route.tcl $(top_common) flow/rxc_top/func.sdc flow/rxc_top/shift.sdc \
+	  $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
+	  $(addprefix $(TOP_FLAT_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
+
 # final layout with its reports in both modes
-top-final: $(if $(filter 5_eco_vt,$(TOP_ROUTED)),top-eco-vt,$(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route))
+top-final: $(if $(filter 5_eco_flat,$(TOP_ROUTED)),top-eco-flat,$(if $(filter 5_eco_vt,$(TOP_ROUTED)),top-eco-vt,$(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)))
 	@flow/common/run_when_changed.sh $(top_build)/6_final.odb \
 	  "TOP_ROUTED=$(TOP_ROUTED) TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
 	   $(top_openroad) -log $(top_build)/6_final.log flow/rxc_top/final.tcl \

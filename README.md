@@ -231,7 +231,9 @@ and then at `rxc_top`, each level once before and once after its ECO round
 (which reads the parasitics of the first run; only the last run's verdict
 counts). At the top, a run of the slack and clocks checks alone on the ECO
 round's layout gives the parasitics that the threshold-voltage round
-(`flow/rxc_top/eco_vt.py`) reads, and the counted run follows that round.
+(`flow/rxc_top/eco_vt.py`) reads; another such run on that round's layout
+gives the netlist and parasitics that the flat-timing ECO round
+(`flow/rxc_top/eco_flat.py`) reads, and the counted run follows that round.
 Then come the project's own checks (`doc/checks.rst`):
 flat timing across the hierarchy, the clock trees of both levels together,
 the Gray pointer buses, the cell mix, the scan shift through every chain and
