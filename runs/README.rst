@@ -563,6 +563,18 @@ memories' typical-only views, so they are estimates.
      - 
      - 3,737.6
      - ``signoff-top-7.rst``
+   * - top-eco-flat-1
+     - rxc_top
+     - 8fe9966
+     - flat-timing ECO round on top-eco-vt-1: 4 launching registers' clock pins moved 1 or 2 buffers up (22 to 56 ps earlier), 2 hold buffers (func fast); route of the changed nets alone stopped in iteration 2 with DRT-1231 (351 markers after iteration 1); whole top routed again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top-eco-flat-1.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -131,14 +131,14 @@ top-eco-vt: top-eco
 	  flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
 	  $(addprefix $(TOP_VT_PARASITICS)/,SS.spef TT.spef FF.spef)
 
-# The flat-timing ECO round (eco_flat.py, eco_flat.tcl, eco_flat_route.tcl)
+# The flat-timing ECO round (eco_flat.py, eco_flat.tcl, eco_route.tcl)
 # on the threshold-voltage round's layout. A flat session of both netlists
 # on sign-off's netlist and parasitics of that layout (TOP_FLAT_SIGNOFF, a
 # sign-off run's folder; TOP_FLAT_LANE, the partition's) chooses top
 # registers whose clock pins move up the tree, so that they launch their
 # paths into the partitions earlier; a session a scene then repairs hold
-# (func fast and slow, shift fast, typical and slow), and the changed nets
-# are routed. The final stage takes the result with TOP_ROUTED=5_eco_flat.
+# (func fast and slow, shift fast, typical and slow), and the top is routed
+# again (eco_flat_route_nets.txt says why every net). The final stage takes the result with TOP_ROUTED=5_eco_flat.
 TOP_FLAT_SIGNOFF ?= build/signoff/rxc_top_after_vt
 TOP_FLAT_LANE ?= build/signoff/rxc_lane
 top_flat_run = TOP_FLAT_STEP=$(1) TOP_FLAT_IN=$(2) TOP_FLAT_OUT=$(3) TOP_FLAT_MODE=$(4) TOP_FLAT_CORNER=$(5) \
@@ -154,19 +154,21 @@ top-eco-flat: top-eco-vt
 	  "python3 flow/rxc_top/eco_flat.py --top $(TOP_FLAT_SIGNOFF) --lane $(TOP_FLAT_LANE) \
 	     --work $(top_build)/eco_flat --moves $(top_build)/5_eco_flat_moves.txt" \
 	  $(top_build)/5_eco_vt.odb $(top_flat_session_deps)
-	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat.odb \
+	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_shift_slow.odb \
 	  "$(call top_flat_run,move,5_eco_vt,5_eco_flat_move) \
 	   && $(call top_flat_run,hold,5_eco_flat_move,5_eco_flat_func_fast,func,fast) \
 	   && $(call top_flat_run,hold,5_eco_flat_func_fast,5_eco_flat_func_slow,func,slow) \
 	   && $(call top_flat_run,hold,5_eco_flat_func_slow,5_eco_flat_shift_fast,shift,fast) \
 	   && $(call top_flat_run,hold,5_eco_flat_shift_fast,5_eco_flat_shift_typical,shift,typical) \
-	   && $(call top_flat_run,hold,5_eco_flat_shift_typical,5_eco_flat_shift_slow,shift,slow) \
-	   && TOP_FLAT_IN=5_eco_flat_shift_slow TOP_FLAT_OUT=5_eco_flat TOP_BUILD=$(top_build) \
-	   $(subst -threads $(top_threads),-threads $(top_detail_route_threads),$(top_openroad)) -log $(top_build)/5_eco_flat.log flow/rxc_top/eco_flat_route.tcl" \
+	   && $(call top_flat_run,hold,5_eco_flat_shift_typical,5_eco_flat_shift_slow,shift,slow)" \
 	  $(top_build)/5_eco_vt.odb $(top_build)/5_eco_flat_moves.txt flow/rxc_top/eco_flat.tcl \
-	  flow/rxc_top/eco_flat_route.tcl $(top_common) flow/rxc_top/func.sdc flow/rxc_top/shift.sdc \
+	  $(top_common) flow/rxc_top/func.sdc flow/rxc_top/shift.sdc \
 	  $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
 	  $(addprefix $(TOP_FLAT_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
+	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat.odb \
+	  "TOP_ECO_IN=5_eco_flat_shift_slow TOP_ECO_OUT=5_eco_flat TOP_ECO_ROUTE_NETS=flow/rxc_top/eco_flat_route_nets.txt TOP_BUILD=$(top_build) \
+	   $(subst -threads $(top_threads),-threads $(top_detail_route_threads),$(top_openroad)) -log $(top_build)/5_eco_flat.log flow/rxc_top/eco_route.tcl" \
+	  $(top_build)/5_eco_flat_shift_slow.odb flow/rxc_top/eco_route.tcl flow/rxc_top/eco_flat_route_nets.txt flow/rxc_top/load.tcl $(top_common)
 
 # final layout with its reports in both modes
 top-final: $(if $(filter 5_eco_flat,$(TOP_ROUTED)),top-eco-flat,$(if $(filter 5_eco_vt,$(TOP_ROUTED)),top-eco-vt,$(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)))

@@ -22,9 +22,10 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 Both levels give **SIGNOFF PASS**: the partition in run signoff-lane-5
 and the top in run signoff-top-7 (29 checks passed, none failed or open).
-The project's own flat timing check across the levels still fails at the
-top and stands in `signoff/pending`; the other own checks pass. The RTL is
-frozen (see below).
+The project's own flat timing check across the levels still fails in func
+at the top and stands in `signoff/pending`; the other own checks pass. A
+flat-timing ECO round for it (run top-eco-flat-1) is being routed and has
+not been through sign-off. The RTL is frozen (see below).
 
 The partition `rxc_lane` is routed, filled and streamed to GDS, and its
 whole `signoff run` in both modes gives **SIGNOFF PASS** (run
@@ -69,12 +70,11 @@ tree on run signoff-top-7's netlist and parasitics, the cell mix and the
 scan shift on the final databases and netlists): the clock tree passes (core_clk insertion
 590.2 ps against 600 ps, skew 62.8 ps), the Gray pointer buses and the
 cell mix pass, and the scan shift passes through all 18 top chains. Flat
-timing fails: func setup -49.2 ps into partition 2 from
-`u_pass.current_slot[1]`, where the top drives the partition's pins with
-slew that the partition's scalar pin checks do not see (111 ps on the
-worst path), and shift hold inside the partitions between the Gray pointers' two sides
-(-78.2 ps slow, -46.9 ps fast), which neither level's own sign-off times
-with both sides' clock paths from the scan clock port.
+timing fails in func: setup -49.2 ps into partition 2 from
+`u_pass.current_slot[1]` (see the open items). In shift it passes (hold
++17.2 ps slow, +3.4 ps fast), with the paths to the scan flops' `D` pins
+set false since `scan_en` holds every scan flop's `SE` at 1; with them
+timed it read -78.2 ps (commit 947a5da changed the check).
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
@@ -102,7 +102,7 @@ scripts of that commit. Earlier top runs are described in
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | +5.4 ps setup (func, slow); hold +3.4 ps (func, fast) and +2.5 ps (shift, fast). Flat across the levels: -49.2 ps setup (func, slow), -78.2 ps hold (shift, slow) | signoff-top-7; `check_flat_timing.py` on it |
+| setup and hold, rxc_top | at least 0 | +5.4 ps setup (func, slow); hold +3.4 ps (func, fast) and +2.5 ps (shift, fast). Flat across the levels: -49.2 ps setup (func, slow); hold +3.4 ps (func and shift, fast) | signoff-top-7; `check_flat_timing.py` on it (shift with the check of commit 947a5da) |
 | core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 590.2 ps, 62.8 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-7 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
@@ -122,29 +122,38 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- Flat timing across the levels fails on run top-eco-vt-1 (run
-  signoff-top-7's netlist and parasitics). Func setup: -49.2 ps at
-  `u_lane2/pass_a[5]` from `u_pass.current_slot[1]` (-702.3 ps in all).
-  On the worst path (read on run top-eco-1's layout) the top's last gate
-  drives partition 2's pin over a long wire with 111 ps of slew, and the
-  partition's first cell behind the pin, one of five hold buffers, then
-  takes 99.9 ps where the next four take 29 to 32 ps; the partition's view
-  gives its pins scalar setup checks, so sign-off through the view does
-  not see the slew. A transition limit on the partition's
-  input pins in the top's constraints, or a view indexed by slew, would
-  bring the two together; either needs the top routed again. Shift hold
-  inside the partitions, between the Gray pointers' two sides (-78.2 ps
-  slow, -46.9 ps fast): in shift both sides run on `scan_clk`, reaching a
-  partition by separate branches of about 800 to 1,000 ps (the scan trunk
-  for the lane side, the root mux and the core tree for the core side),
-  and the 5% early and late derates on those branches, with the port in
-  common only, take about as much as the crossings' data delays (about
-  95 ps from clock pin to D at the slow corner). Making the core side's
-  branch faster (three RVT repeaters ahead of the root mux, tried in a
-  flat session on run top-eco-1's layout) moved the miss to the other
-  direction (-81.7 ps slow with LVT, -119.6 ps with SLVT, against
-  -90.7 ps before). Neither level's own sign-off times these paths with both
-  branches; in shift the registers take their scan inputs, not these.
+- Flat timing across the levels fails in func on run top-eco-vt-1 (run
+  signoff-top-7's netlist and parasitics): setup -49.2 ps at
+  `u_lane2/pass_a[5]` from `u_pass.current_slot[1]`, 47 endpoints under
+  +5 ps, all behind partition pins, where sign-off through the
+  partition's view reads +8.6 ps. Three parts make the difference
+  (`runs/top-eco-flat-1.rst`): the view's pin checks are scalar and
+  written at no input slew, and the first hold buffer behind the pin
+  loses 37 ps to the 176 ps of slew that the top gives it; the view has
+  no derates on the partition's own delays (about 19 ps); and the launch
+  register is clocked 68 ps after the capture register. The flat-timing
+  ECO round (`flow/rxc_top/eco_flat.py`, run top-eco-flat-1) moves the
+  clock pins of the four launching registers one or two buffers up the
+  tree (22 to 56 ps earlier, within the skew limit) and repairs the hold
+  that this costs (two buffers); its route of the changed nets alone
+  stopped with DRT-1231 on an untouched scan input, as the ECO round's
+  had, and the whole top is being routed again. Its result has not been
+  through sign-off or the flat check yet. `current_slot[1]` stays 3.5 ps
+  short of the +5 ps aim by the round's own estimate, since three buffers
+  up would break the 100 ps skew limit. A view indexed by slew, or a
+  transition limit on the partition's input pins, would let sign-off and
+  the top's own repair see the slew part.
+- In shift the flat timing check sets false the paths to the `D` pins of the
+  scan flops whose `SE` the case analysis holds at 1 (all 39,086), since
+  those flops store `SI`; both levels' own sign-off runs still time `D` in
+  shift. With `D` timed, the flat shift analysis of run top-eco-vt-1 read
+  hold misses at the crossings' first stages and words inside the
+  partitions (-78.2 ps at the slow corner) and from the `lane_data` ports
+  (-40.8 ps at the fast corner): in shift both sides of a crossing run on
+  `scan_clk` by separate branches of 800 to 1,000 ps whose 5% derates take
+  about the crossings' data delay. A capture cycle, which is not one of the
+  block's modes, would meet those paths: a test program that pulses one
+  must mask the crossings' flops (`doc/checks.rst`).
 - Shift hold at the ports: the flow's shift sessions before the ECO round
   (`grt_shift.tcl`) read the kit's clock gate view, so registers behind a
   gate are untimed there when SE is held at 1; they read the kit's view
