@@ -212,9 +212,9 @@ review finding or a failing test, named in its commit.
 - In shift mode the top times each partition through its func-mode timing
   view, with `scan_clk` named on the lane clock ports; a shift-mode view of
   the partition is not written.
-- The own checks' self-test (`make own-checks-selftest`, nine bad inputs)
-  passed again after the annotation rule changed to count only loaded drivers (the
-  tree builder's dummy clock loads carry no wire). It runs on placed data.
+- The own checks' self-test (`make own-checks-selftest`, ten bad inputs)
+  passed with the flat check's shift treatment of commit 947a5da, whose
+  new case leaves `scan_en` free in shift. It runs on placed data.
 
 ## Using the repository
 
