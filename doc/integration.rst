@@ -74,3 +74,14 @@ clock's registers, the other three on the core clock's), and bits 16 and 17
 to the top's own registers. The kit's scan flip-flop has only an inverted
 output, so a chain with an odd number of flip-flops inverts. Both resets are
 held released while the chains shift.
+
+The block is signed off in two modes, func and shift; a capture cycle
+(``scan_mode`` 1, ``scan_en`` 0, one ``scan_clk`` pulse) is not one of them.
+In such a cycle both sides of each partition's buffer run on ``scan_clk``,
+reaching the partition by separate branches, and the project's flat timing
+analysis with the ``D`` pins timed in shift read hold misses of up to
+-78.2 ps at the Gray pointers' first synchronizer stages, the reset level's
+first stage and the buffer words (slow corner), and of up to -40.8 ps from
+the ``lane_data`` and ``lane_valid`` ports into the lane side's input
+registers (fast corner), on run top-eco-vt-1. A test program that pulses a
+capture must mask those flip-flops' captured values.
