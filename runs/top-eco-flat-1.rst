@@ -90,5 +90,15 @@ That pin's net had not changed, as in the ECO round's route on run
 top-eco-1. The run was stopped there: a retry restarts at iteration 0, an
 hour an attempt. The route step now takes the wires off every net and
 routes the top again on the round's global route, as the ECO round does
-(``eco_route.tcl`` with ``eco_flat_route_nets.txt``); that route had not
-finished when this record was written.
+(``eco_route.tcl`` with ``eco_flat_route_nets.txt``, commit 02894dd; the
+move and hold steps ran again first, with the same figures). Its
+iterations, on 14 threads beside other runs::
+
+   iteration 0: 13,227 violation markers (about 30 minutes)
+   iteration 1: 2,146 markers
+   iteration 2: 1,805 markers
+
+The ECO round's full route of run top-eco-1 went 13,271, 2,098, 1,638, 92,
+6, 5 and ended with none. This route had not finished when this record was
+written; its final stage, GDS, sign-off run and own checks follow it and
+are not recorded here.

@@ -185,7 +185,14 @@ review finding or a failing test, named in its commit.
   steps (run make-signoff-1); its top steps have not, since the top's flow
   changed after that commit. The top's steps ran one by one in the main
   build folder (runs top-route-11, top-eco-1, top-eco-vt-1 and the
-  sign-off runs named above), not as one `make signoff`.
+  sign-off runs named above), not as one `make signoff`. Run
+  make-signoff-2, `make signoff` on a clean clone of commit 947a5da, had
+  passed the partition to GDS and views and run the partition's first
+  sign-off run (the same verdict as run make-signoff-1: only `electrical`
+  fails, before the partition's ECO round) when this was written; the
+  whole target takes longer than 14 hours, and its top steps have not run.
+  Its flat-timing ECO step is that of commit 947a5da, whose route was
+  replaced in commit 02894dd.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop is 1.87% against 2.0% (run
   signoff-top-7).
