@@ -91,9 +91,6 @@ signoff:
 	@# the threshold-voltage ECO round reads the parasitics of the ECO round's layout from a run of the slack and clocks checks
 	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --only slack,clocks --out build/signoff/rxc_top_after_eco > build/signoff/rxc_top_after_eco.log 2>&1 || true
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics,top threshold-voltage ECO round and its GDS)
-	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack and clocks checks
-	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --only slack,clocks --out build/signoff/rxc_top_after_vt > build/signoff/rxc_top_after_vt.log 2>&1 || true
-	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt,top flat-timing ECO round and its GDS)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top,signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
 	@$(call signoff_step,$(MAKE) scan-shift,scan shift through every chain)

@@ -566,12 +566,12 @@ memories' typical-only views, so they are estimates.
    * - top-eco-flat-1
      - rxc_top
      - 8fe9966
-     - flat-timing ECO round on top-eco-vt-1: 4 launching registers' clock pins moved 1 or 2 buffers up (22 to 56 ps earlier), 2 hold buffers (func fast); route of the changed nets alone stopped in iteration 2 with DRT-1231 (351 markers after iteration 1); whole top routed again
+     - flat-timing ECO round on top-eco-vt-1: 4 launching registers' clock pins moved 1 or 2 buffers up (22 to 56 ps earlier), 2 hold buffers (func fast), one of them 107 ps on current_slot[1]'s output net; route of the changed nets alone stopped in iteration 2 with DRT-1231 (351 markers after iteration 1); whole top routed again, no marker; final stage: func setup worse, layout not used
+     - -13.1
+     - -94.2
+     - +22.3 / +3.1 (func)
      - 
-     - 
-     - 
-     - 
-     - 
+     - 0
      - 
      - 
      - ``top-eco-flat-1.rst``

@@ -94,11 +94,47 @@ routes the top again on the round's global route, as the ECO round does
 move and hold steps ran again first, with the same figures). Its
 iterations, on 14 threads beside other runs::
 
-   iteration 0: 13,227 violation markers (about 30 minutes)
-   iteration 1: 2,146 markers
-   iteration 2: 1,805 markers
+   iteration 0: 13,227 violation markers (26 min)
+   iteration 1: 2,146 markers (40 min)
+   iteration 2: 1,805 markers (27 min)
 
-The ECO round's full route of run top-eco-1 went 13,271, 2,098, 1,638, 92,
-6, 5 and ended with none. This route had not finished when this record was
-written; its final stage, GDS, sign-off run and own checks follow it and
-are not recorded here.
+and then 105, 38, 11, 6, 6, 1, 1, 1 and 0: no marker, 8,047 s
+(``runtimes.txt``; the move and hold steps 2,140 s, the flat session
+318 s). The final stage (980 s) and the GDS (62 s) followed with the files
+of commit e163487.
+
+Result
+------
+
+The final stage's report, on the flow's extraction with the parasitics
+read before the constraints as sign-off reads them::
+
+   func: timing, extracted
+   slow  setup WNS -13.1 ps, TNS -94.2 ps  hold WNS 22.3 ps, TNS 0.0 ps
+   fast  setup WNS 197.9 ps, TNS 0.0 ps  hold WNS 3.1 ps, TNS 0.0 ps
+   core_clk   slow  insertion  552.2  skew   87.0 (top and partition registers)
+      -13.1   13  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane3/mx_b[31]
+       -9.1   13  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane3/mx_b[39]
+       -7.7   15  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane1/mx_b[22]
+
+   Startpoint: u_pass.current_slot[1]$_SDFFE_PN0P_
+    499.6  499.6   clock network delay (propagated)
+     48.7  548.4 v u_pass.current_slot[1]$_SDFFE_PN0P_/QN (SDFHx4_ASAP7_75t_SL)
+    106.8  655.1 v hold14918/Y (HB4xp67_ASAP7_75t_R)
+     31.4  686.5 v rebuffer10247/Y (BUFx2_ASAP7_75t_L)
+
+The func fast hold step had found two endpoints under its 3 ps target once
+the clock pins had moved (-8.7 ps) and put one of its two delay cells on
+``current_slot[1]``'s output net ahead of all its loads, so every path
+from that register lost 107 ps at the slow corner, more than the 55.7 ps
+that the move gained. The round made the top's own func setup worse (from
++5.4 ps in sign-off before it) and its layout was not taken through
+sign-off or the flat check; the sign-off run that the chain started on it
+was stopped. ``make signoff`` no longer runs the round. A next form of it
+must keep the hold repair off the moved registers' output nets (for
+example dont_touch on those nets, so that the delay goes on the short
+branches), or pick registers whose launched hold paths have room.
+
+The main build's final stage and GDS now hold this layout; ``make top-gds
+TOP_ROUTED=5_eco_vt`` with the parasitics folders named in the README
+brings back run top-eco-vt-1's, which run signoff-top-7 signed off.

@@ -24,8 +24,8 @@ Both levels give **SIGNOFF PASS**: the partition in run signoff-lane-5
 and the top in run signoff-top-7 (29 checks passed, none failed or open).
 The project's own flat timing check across the levels still fails in func
 at the top and stands in `signoff/pending`; the other own checks pass. A
-flat-timing ECO round for it (run top-eco-flat-1) is being routed and has
-not been through sign-off. The RTL is frozen (see below).
+first flat-timing ECO round for it (run top-eco-flat-1) made the top's own
+func setup worse and is not used. The RTL is frozen (see below).
 
 The partition `rxc_lane` is routed, filled and streamed to GDS, and its
 whole `signoff run` in both modes gives **SIGNOFF PASS** (run
@@ -132,15 +132,18 @@ review finding or a failing test, named in its commit.
   loses 37 ps to the 176 ps of slew that the top gives it; the view has
   no derates on the partition's own delays (about 19 ps); and the launch
   register is clocked 68 ps after the capture register. The flat-timing
-  ECO round (`flow/rxc_top/eco_flat.py`, run top-eco-flat-1) moves the
-  clock pins of the four launching registers one or two buffers up the
-  tree (22 to 56 ps earlier, within the skew limit) and repairs the hold
-  that this costs (two buffers); its route of the changed nets alone
-  stopped with DRT-1231 on an untouched scan input, as the ECO round's
-  had, and the whole top is being routed again. Its result has not been
-  through sign-off or the flat check yet. `current_slot[1]` stays 3.5 ps
-  short of the +5 ps aim by the round's own estimate, since three buffers
-  up would break the 100 ps skew limit. A view indexed by slew, or a
+  ECO round (`flow/rxc_top/eco_flat.py`, `make top-eco-flat`, run
+  top-eco-flat-1) moved the clock pins of the four launching registers one
+  or two buffers up the tree (22 to 56 ps earlier, within the skew limit)
+  and repaired the hold that this cost; the repair put a 107 ps delay cell
+  (`hold14918`, HB4xp67) on `u_pass.current_slot[1]`'s output net ahead of
+  all its loads, so the final stage's report on the routed result (in
+  sign-off's reading order, on the flow's extraction) reads func setup
+  -13.1 ps at the slow corner into `u_lane3/mx_b[31]`, against +5.4 ps from
+  sign-off before the round. The result was not taken through sign-off
+  or the flat check, and `make signoff` does not run the round. A next
+  round must keep hold repair off the moved registers' output nets. A view
+  indexed by slew, or a
   transition limit on the partition's input pins, would let sign-off and
   the top's own repair see the slew part.
 - In shift the flat timing check sets false the paths to the `D` pins of the
@@ -191,8 +194,8 @@ review finding or a failing test, named in its commit.
   sign-off run (the same verdict as run make-signoff-1: only `electrical`
   fails, before the partition's ECO round) when this was written; the
   whole target takes longer than 14 hours, and its top steps have not run.
-  Its flat-timing ECO step is that of commit 947a5da, whose route was
-  replaced in commit 02894dd.
+  Its chain is that of commit 947a5da, which still ran the flat-timing
+  ECO round; it has to be started again from a later commit.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop is 1.87% against 2.0% (run
   signoff-top-7).
@@ -247,9 +250,9 @@ and then at `rxc_top`, each level once before and once after its ECO round
 (which reads the parasitics of the first run; only the last run's verdict
 counts). At the top, a run of the slack and clocks checks alone on the ECO
 round's layout gives the parasitics that the threshold-voltage round
-(`flow/rxc_top/eco_vt.py`) reads; another such run on that round's layout
-gives the netlist and parasitics that the flat-timing ECO round
-(`flow/rxc_top/eco_flat.py`) reads, and the counted run follows that round.
+(`flow/rxc_top/eco_vt.py`) reads, and the counted run follows that round.
+The flat-timing ECO round (`make top-eco-flat`) is not part of it, since
+its first run made the top's func setup worse (see the open items).
 Then come the project's own checks (`doc/checks.rst`):
 flat timing across the hierarchy, the clock trees of both levels together,
 the Gray pointer buses, the cell mix, the scan shift through every chain and
