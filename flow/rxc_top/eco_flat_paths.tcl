@@ -14,6 +14,9 @@
 #   LATEST arrival_ps pin                 (the latest core_clk arrival at a
 #                                          register or memory clock pin, which
 #                                          bounds a move by the skew limit)
+#   and, between PATHS BEGIN and PATHS END, the full report of each failing
+#   path with each pin's load, slew and net, from which eco_flat.py reads
+#   the wires along it
 set target $rxc(eco_target)
 
 # Arrivals first: a later query would free the path ends that
@@ -31,8 +34,9 @@ foreach pin [all_registers -clock_pins] {
 puts [format "LATEST %.1f %s" $latest $latest_pin]
 
 set worst [sta::worst_slack_cmd max]
+# -slack_max in the libraries' time unit, ps
 set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max [expr {$target * 1e-12}] -sort_by_slack]
+            -slack_max $target -sort_by_slack]
 puts [format "FAILING %d %.1f" [llength $ends] [expr {$worst * 1e12}]]
 
 proc in_partition {name} {
@@ -95,3 +99,9 @@ dict for {register entry} $launches {
     set pin $input
   }
 }
+
+# the failing paths in full, last, since the report frees the path ends
+puts "PATHS BEGIN"
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max $target -format full -fields {fanout cap slew input_pin net} -digits 1
+puts "PATHS END"

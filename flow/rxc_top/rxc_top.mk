@@ -136,13 +136,15 @@ top-eco-vt: top-eco
 # on sign-off's netlist and parasitics of that layout (TOP_FLAT_SIGNOFF, a
 # sign-off run's folder; TOP_FLAT_LANE, the partition's) chooses top
 # registers whose clock pins move up the tree, so that they launch their
-# paths into the partitions earlier; a session a scene then repairs hold
+# paths into the partitions earlier, and long wires on the paths that stay
+# short that get a repeater half-way; a session a scene then repairs hold
 # (func fast and slow, shift fast, typical and slow), and the top is routed
 # again (eco_flat_route_nets.txt says why every net). The final stage takes the result with TOP_ROUTED=5_eco_flat.
 TOP_FLAT_SIGNOFF ?= build/signoff/rxc_top_after_vt
 TOP_FLAT_LANE ?= build/signoff/rxc_lane
 top_flat_run = TOP_FLAT_STEP=$(1) TOP_FLAT_IN=$(2) TOP_FLAT_OUT=$(3) TOP_FLAT_MODE=$(4) TOP_FLAT_CORNER=$(5) \
-   TOP_FLAT_MOVES=$(top_build)/5_eco_flat_moves.txt TOP_FLAT_PARASITICS=$(TOP_FLAT_SIGNOFF)/parasitics \
+   TOP_FLAT_MOVES=$(top_build)/5_eco_flat_moves.txt TOP_FLAT_REPEATERS=$(top_build)/5_eco_flat_repeaters.txt \
+   TOP_FLAT_PARASITICS=$(TOP_FLAT_SIGNOFF)/parasitics \
    TOP_FLAT_CHANGED=$(top_build)/5_eco_flat_changed.txt TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
    $(top_openroad) -log $(top_build)/$(3).log flow/rxc_top/eco_flat.tcl
 top_flat_session_deps := flow/rxc_top/eco_flat.py flow/rxc_top/eco_flat_paths.tcl scripts/own_sta.py \
@@ -152,7 +154,8 @@ top_flat_session_deps := flow/rxc_top/eco_flat.py flow/rxc_top/eco_flat_paths.tc
 top-eco-flat: top-eco-vt
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_moves.txt \
 	  "python3 flow/rxc_top/eco_flat.py --top $(TOP_FLAT_SIGNOFF) --lane $(TOP_FLAT_LANE) \
-	     --work $(top_build)/eco_flat --moves $(top_build)/5_eco_flat_moves.txt" \
+	     --work $(top_build)/eco_flat --moves $(top_build)/5_eco_flat_moves.txt \
+	     --repeaters $(top_build)/5_eco_flat_repeaters.txt" \
 	  $(top_build)/5_eco_vt.odb $(top_flat_session_deps)
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_shift_slow.odb \
 	  "$(call top_flat_run,move,5_eco_vt,5_eco_flat_move) \
@@ -161,7 +164,7 @@ top-eco-flat: top-eco-vt
 	   && $(call top_flat_run,hold,5_eco_flat_func_slow,5_eco_flat_shift_fast,shift,fast) \
 	   && $(call top_flat_run,hold,5_eco_flat_shift_fast,5_eco_flat_shift_typical,shift,typical) \
 	   && $(call top_flat_run,hold,5_eco_flat_shift_typical,5_eco_flat_shift_slow,shift,slow)" \
-	  $(top_build)/5_eco_vt.odb $(top_build)/5_eco_flat_moves.txt flow/rxc_top/eco_flat.tcl \
+	  $(top_build)/5_eco_vt.odb $(top_build)/5_eco_flat_moves.txt $(top_build)/5_eco_flat_repeaters.txt flow/rxc_top/eco_flat.tcl \
 	  $(top_common) flow/rxc_top/func.sdc flow/rxc_top/shift.sdc \
 	  $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
 	  $(addprefix $(TOP_FLAT_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
