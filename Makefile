@@ -84,13 +84,20 @@ signoff:
 	@$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane > build/signoff/rxc_lane_before_eco.log 2>&1 || true
 	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane,signoff run rxc_lane)
-	@$(call signoff_step,$(MAKE) top-gds,top to GDS)
+	@# The top's global route stage stops before detailed routing when func setup is more than 30 ps short
+	@# (flow/rxc_top/grt.tcl), unless ROUTE_ANYWAY is set. Its repair leaves -93.5 ps into the partitions'
+	@# mx_a pins (run top-route-11's global route; a clean rebuild of commit c3f4656 gave the same report and
+	@# stopped there), which the ECO rounds below close on sign-off's parasitics, so the sign-off chain routes on.
+	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-gds,top to GDS)
 	@# the top's ECO round reads the parasitics of a first sign-off run of its own, whose verdict does not count
 	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top_before_eco > build/signoff/rxc_top_before_eco.log 2>&1 || true
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics,top ECO round and its GDS)
 	@# the threshold-voltage ECO round reads the parasitics of the ECO round's layout from a run of the slack and clocks checks
 	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --only slack,clocks --out build/signoff/rxc_top_after_eco > build/signoff/rxc_top_after_eco.log 2>&1 || true
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics,top threshold-voltage ECO round and its GDS)
+	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack and clocks checks
+	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --only slack,clocks --out build/signoff/rxc_top_after_vt > build/signoff/rxc_top_after_vt.log 2>&1 || true
+	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt,top flat-timing ECO round and its GDS)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top,signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
 	@$(call signoff_step,$(MAKE) scan-shift,scan shift through every chain)

@@ -575,6 +575,42 @@ memories' typical-only views, so they are estimates.
      - 
      - 
      - ``top-eco-flat-1.rst``
+   * - top-eco-flat-2
+     - rxc_top
+     - 8fe9966
+     - final, extracted (flat-timing ECO round of commit 8317b6e on top-eco-vt-1: 6 registers' clock pins moved 1 or 2 buffers up, 13 repeaters on wires of 30 to 61 ps, 2 delay cells on scan inputs; whole top routed again, no marker, 7,965 s; func; shift hold +20.3 / +3.2; core_clk insertion 552.1, skew 87.2 slow)
+     - +4.1
+     - 0.0
+     - +21.3 / +3.3
+     - 0
+     - 0
+     - 
+     - 
+     - ``top-eco-flat-2.rst``
+   * - signoff-top-9
+     - rxc_top
+     - 8fe9966
+     - whole ``signoff run`` on top-eco-flat-2 (configuration of commit 8317b6e): SIGNOFF PASS, 30 checks passed; ir 1.871%; power 148.11 mW; own checks all pass (flat timing +4.1 setup func slow, +3.3 hold fast; core_clk insertion 591.5, skew 93.5)
+     - +4.1
+     - 0.0
+     - +21.3 / +3.3 (func); +2.6 (shift, fast)
+     - 
+     - 
+     - 
+     - 3,739.6
+     - ``top-eco-flat-2.rst``
+   * - make-signoff-3
+     - rxc_lane, rxc_top
+     - 8fe9966
+     - ``make signoff`` on a clean clone of c3f4656: partition steps pass (SIGNOFF PASS, figures of signoff-lane-5); the top stopped at its global route gate (func setup -93.5 ps, ``ROUTE_ANYWAY`` not set)
+     - +3.0
+     - 0.0
+     - +17.6 / +4.9
+     - 
+     - 0
+     - 64,572
+     - 9,036.1
+     - ``make-signoff-3.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -12,7 +12,7 @@ and the result stream. The core clock is 1.0625 GHz (941 ps).
 
 ![rxc_lane routed](runs/img/rxc_lane_route.png)
 
-![rxc_top routed, run top-eco-vt-1](runs/img/rxc_top_route.png)
+![rxc_top routed, run top-eco-flat-2](runs/img/rxc_top_eco_flat_2.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the chip's integration notes in
@@ -21,11 +21,12 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 Both levels give **SIGNOFF PASS**: the partition in run signoff-lane-5
-and the top in run signoff-top-7 (29 checks passed, none failed or open).
-The project's own flat timing check across the levels still fails in func
-at the top and stands in `signoff/pending`; the other own checks pass. A
-first flat-timing ECO round for it (run top-eco-flat-1) made the top's own
-func setup worse and is not used. The RTL is frozen (see below).
+and the top in run signoff-top-9 (30 checks passed, none failed or open),
+on the layout of the flat-timing ECO round (run top-eco-flat-2). The
+project's own checks pass on it as well, flat timing across the levels
+included, and `signoff/pending` is empty. `make signoff` from a clean
+checkout has not yet run through the top's steps (see the open items).
+The RTL is frozen (see below).
 
 The partition `rxc_lane` is routed, filled and streamed to GDS, and its
 whole `signoff run` in both modes gives **SIGNOFF PASS** (run
@@ -34,7 +35,7 @@ from a clean checkout gave the same verdict and the same figures (run
 make-signoff-1).
 
 The top `rxc_top` is routed with no marker, filled and streamed to GDS
-(run top-route-11), then taken through two ECO rounds on sign-off's
+(run top-route-11), then taken through three ECO rounds on sign-off's
 parasitics:
 
 - The ECO round (`flow/rxc_top/eco.tcl`, run top-eco-1) repairs shift hold
@@ -64,17 +65,33 @@ parasitics:
   The run before it on the same layout (signoff-top-6) was stopped after
   its slack check had passed every item and failed only on the pending
   row that had nothing left under it, which is removed.
+- The flat-timing ECO round (`flow/rxc_top/eco_flat.py`, run
+  top-eco-flat-2) mends the paths that the project's flat timing check
+  failed on that layout (func setup -49.2 ps into partition 2's `mx_a`
+  pins, where sign-off through the partition's view read +8.6 ps). A flat
+  session of both netlists picks the launching top registers whose clock
+  pins move one or two buffers up the tree (six, within the skew limit),
+  and puts a repeater half-way along each long top-level wire on the paths
+  still short (13, on wires of 30 to 61 ps). Scan inputs short of hold
+  after the moves get delay cells of their own (two), and the whole top is
+  routed again (2 h 5 min, no marker). Sign-off on the result (run
+  signoff-top-9) passes every check: func setup +4.1 ps slow, func hold
+  +3.3 ps fast, shift hold +2.6 ps fast, IR drop 1.871%. Its first form
+  (run top-eco-flat-1) let the hold repair put a 107 ps delay cell on a
+  moved register's output net and made func setup worse; it was not used.
 
-The project's own checks on run top-eco-vt-1 (flat timing and the clock
-tree on run signoff-top-7's netlist and parasitics, the cell mix and the
-scan shift on the final databases and netlists): the clock tree passes (core_clk insertion
-590.2 ps against 600 ps, skew 62.8 ps), the Gray pointer buses and the
-cell mix pass, and the scan shift passes through all 18 top chains. Flat
-timing fails in func: setup -49.2 ps into partition 2 from
-`u_pass.current_slot[1]` (see the open items). In shift it passes (hold
-+17.2 ps slow, +3.4 ps fast), with the paths to the scan flops' `D` pins
-set false since `scan_en` holds every scan flop's `SE` at 1; with them
-timed it read -78.2 ps (commit 947a5da changed the check).
+The project's own checks on run top-eco-flat-2 (flat timing and the clock
+tree on run signoff-top-9's netlist and parasitics, the cell mix and the
+scan shift on the final databases and netlists) all pass. Flat timing:
+func setup +4.1 ps (slow) on the top's own worst path, func hold +3.3 ps
+(fast); in shift hold +17.2 ps slow and +3.3 ps fast, with the paths to
+the scan flops' `D` pins set false since `scan_en` holds every scan flop's
+`SE` at 1 (with them timed, run top-eco-vt-1 read -78.2 ps; commit 947a5da
+changed the check). The clock tree: core_clk insertion 591.5 ps against
+600 ps, skew 93.5 ps against 100 ps (62.8 ps before the round, which moved
+clock pins earlier). The cell mix passes, and the scan shift passes
+through all 18 top chains. On run top-eco-vt-1 the flat check had failed
+in func at -49.2 ps (`runs/top-eco-flat-1.rst`).
 
 The figures come from the runs in `runs/README.rst`, each named below. The
 partition's runs lane-final-3, lane-eco-2, lane-final-4 and signoff-lane-5
@@ -90,7 +107,10 @@ of commit 3720ceb, and run signoff-top-5 ran the configuration of commit
 stage and the GDS with the files of commit 9547818; run signoff-top-7 ran
 the configuration of commit 9547818 with the pending row of the slack
 check removed, and the own checks and the scan shift on it used the
-scripts of that commit. Earlier top runs are described in
+scripts of that commit. Run top-eco-flat-2 ran the flat-timing ECO round,
+the final stage and the GDS with the files of commit 8317b6e, and run
+signoff-top-9 the configuration and own checks of that commit on it.
+Earlier top runs are described in
 `runs/top-route-8.rst` and `runs/signoff-top-3.rst`.
 
 
@@ -102,13 +122,13 @@ scripts of that commit. Earlier top runs are described in
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5 |
-| setup and hold, rxc_top | at least 0 | +5.4 ps setup (func, slow); hold +3.4 ps (func, fast) and +2.5 ps (shift, fast). Flat across the levels: -49.2 ps setup (func, slow); hold +3.4 ps (func and shift, fast) | signoff-top-7; `check_flat_timing.py` on it (shift with the check of commit 947a5da) |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 590.2 ps, 62.8 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-7 |
+| setup and hold, rxc_top | at least 0 | +4.1 ps setup (func, slow); hold +3.3 ps (func, fast) and +2.6 ps (shift, fast). Flat across the levels: +4.1 ps setup (func, slow); hold +3.3 ps (func and shift, fast) | signoff-top-9; `check_flat_timing.py` on it |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 591.5 ps, 93.5 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-9 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0.4% (rxc_top, 93 of 23,442 cells) | lane-final-4, `check_cell_mix.py` on top-eco-vt-1 |
-| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 1.87% VDD, 1.87% VSS (rxc_top, on the bump map) | signoff-lane-5, signoff-top-7 |
-| scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-eco-vt-1 and lane-final-4 |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane), 0.4% (rxc_top, 93 of 23,457 cells) | lane-final-4, `check_cell_mix.py` on top-eco-flat-2 |
+| static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); 1.871% VDD, 1.871% VSS (rxc_top, on the bump map) | signoff-lane-5, signoff-top-9 |
+| scan chains flushed | every chain | all 18 top chains, through the partitions, and the partition's 4, on the final netlists | `make scan-shift` on top-eco-flat-2 and lane-final-4 |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
 The top's figures rest on the partition's timing views and on the memories'
@@ -122,30 +142,27 @@ review finding or a failing test, named in its commit.
 
 ## Open items
 
-- Flat timing across the levels fails in func on run top-eco-vt-1 (run
-  signoff-top-7's netlist and parasitics): setup -49.2 ps at
-  `u_lane2/pass_a[5]` from `u_pass.current_slot[1]`, 47 endpoints under
-  +5 ps, all behind partition pins, where sign-off through the
-  partition's view reads +8.6 ps. Three parts make the difference
-  (`runs/top-eco-flat-1.rst`): the view's pin checks are scalar and
-  written at no input slew, and the first hold buffer behind the pin
-  loses 37 ps to the 176 ps of slew that the top gives it; the view has
-  no derates on the partition's own delays (about 19 ps); and the launch
-  register is clocked 68 ps after the capture register. The flat-timing
-  ECO round (`flow/rxc_top/eco_flat.py`, `make top-eco-flat`, run
-  top-eco-flat-1) moved the clock pins of the four launching registers one
-  or two buffers up the tree (22 to 56 ps earlier, within the skew limit)
-  and repaired the hold that this cost; the repair put a 107 ps delay cell
-  (`hold14918`, HB4xp67) on `u_pass.current_slot[1]`'s output net ahead of
-  all its loads, so the final stage's report on the routed result (in
-  sign-off's reading order, on the flow's extraction) reads func setup
-  -13.1 ps at the slow corner into `u_lane3/mx_b[31]`, against +5.4 ps from
-  sign-off before the round. The result was not taken through sign-off
-  or the flat check, and `make signoff` does not run the round. A next
-  round must keep hold repair off the moved registers' output nets. A view
-  indexed by slew, or a
-  transition limit on the partition's input pins, would let sign-off and
-  the top's own repair see the slew part.
+- The partition's timing view does not carry what the flat check found
+  on run top-eco-vt-1: its pin checks are scalar and written at no input
+  slew (the first hold buffer behind a pin lost 37 ps to a 176 ps edge),
+  and it has no derates on the partition's own delays (about 19 ps).
+  Sign-off through the view read +8.6 ps where the flat check read
+  -49.2 ps (`runs/top-eco-flat-1.rst`). The flat-timing ECO round closed
+  those paths (run top-eco-flat-2), but sign-off alone would not have
+  seen them; the flat check in `make signoff` is what guards them. A view
+  indexed by slew, or a transition limit on the partition's input pins,
+  would let sign-off and the top's own repair see the slew part.
+- The flat-timing round brings moved registers' clocks earlier: the core
+  tree's skew across the levels is 93.5 ps against its 100 ps limit on run
+  signoff-top-9 (62.8 ps before), with `u_pass.mx_bin[2]` now the earliest
+  clock pin. The round keeps each moved pin within 95 ps of the latest.
+- The round's repeaters were judged before routing by a probe that read
+  the placement estimate of the changed nets in the flat design; the
+  estimate read the worst unchanged path 92 ps better than sign-off's
+  extraction, since the long wires into the partition pins run on M2 and
+  M4 with 1.2 to 1.7 times the estimate's resistance. Only the routed,
+  extracted result (runs signoff-top-9 and the own checks on it) is
+  counted.
 - In shift the flat timing check sets false the paths to the `D` pins of the
   scan flops whose `SE` the case analysis holds at 1 (all 39,086), since
   those flops store `SI`; both levels' own sign-off runs still time `D` in
@@ -185,17 +202,17 @@ review finding or a failing test, named in its commit.
 - Detailed routing of the top runs on 14 threads (8,766 s on run
   top-route-11).
 - `make signoff` has run from a clean checkout through the partition's
-  steps (run make-signoff-1); its top steps have not, since the top's flow
-  changed after that commit. The top's steps ran one by one in the main
-  build folder (runs top-route-11, top-eco-1, top-eco-vt-1 and the
-  sign-off runs named above), not as one `make signoff`. Run
-  make-signoff-2, `make signoff` on a clean clone of commit 947a5da, had
-  passed the partition to GDS and views and run the partition's first
-  sign-off run (the same verdict as run make-signoff-1: only `electrical`
-  fails, before the partition's ECO round) when this was written; the
-  whole target takes longer than 14 hours, and its top steps have not run.
-  Its chain is that of commit 947a5da, which still ran the flat-timing
-  ECO round; it has to be started again from a later commit.
+  steps (runs make-signoff-1 and make-signoff-3, the latter on commit
+  c3f4656 with the same figures as run signoff-lane-5); its top steps have
+  not. Run make-signoff-3 stopped at the top's global route, whose gate
+  stops a route more than 30 ps short of func setup unless
+  `ROUTE_ANYWAY` is set (-93.5 ps, the same report as the main build's
+  route, which had been run with it; `runs/make-signoff-3.rst`). The
+  chain now sets it for the top's steps to GDS. The top's steps ran one by
+  one in the main build folder (runs top-route-11, top-eco-1,
+  top-eco-vt-1, top-eco-flat-2 and the sign-off runs named above), not as
+  one `make signoff`; the whole target takes about 16 hours, longer than a
+  working session here, and a stopped run starts its sign-off runs again.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop is 1.87% against 2.0% (run
   signoff-top-7).
@@ -250,9 +267,10 @@ and then at `rxc_top`, each level once before and once after its ECO round
 (which reads the parasitics of the first run; only the last run's verdict
 counts). At the top, a run of the slack and clocks checks alone on the ECO
 round's layout gives the parasitics that the threshold-voltage round
-(`flow/rxc_top/eco_vt.py`) reads, and the counted run follows that round.
-The flat-timing ECO round (`make top-eco-flat`) is not part of it, since
-its first run made the top's func setup worse (see the open items).
+(`flow/rxc_top/eco_vt.py`) reads. A second such run, on that round's
+layout, gives the netlist and parasitics that the flat-timing ECO round
+(`flow/rxc_top/eco_flat.py`, `make top-eco-flat`) reads, and the counted
+run follows that round.
 Then come the project's own checks (`doc/checks.rst`):
 flat timing across the hierarchy, the clock trees of both levels together,
 the Gray pointer buses, the cell mix, the scan shift through every chain and
