@@ -73,8 +73,17 @@ ci:
 # Every step runs even when an earlier one fails, so that one pass shows all
 # the misses; the target fails at the end if any step did.
 SIGNOFF_JOBS ?= 8
+comma := ,
 signoff_status := build/signoff/status.txt
 signoff_step = if $(1); then echo "pass  $(2)" >> $(signoff_status); else echo "FAIL  $(2)" >> $(signoff_status); fi
+# A run of the top whose verdict does not count and whose parasitics and netlist an ECO round reads
+# ($(1): output folder, $(2): options). It runs again only when the top's final layout, the partition's
+# abstract or the sign-off configuration changed, so that a make signoff stopped later resumes without
+# it; a run that fails still feeds the round if it wrote its report.
+signoff_top_feed = flow/common/run_when_changed.sh $(1)/report.json \
+  "$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) $(2) --out $(1) > $(1).log 2>&1 || test -f $(1)/report.json" \
+  build/flow/rxc_top/6_final.odb build/flow/rxc_top/6_final.gds build/flow/rxc_lane/rxc_lane.lef \
+  signoff/rxc_top.toml signoff/rxc_top.limits.toml || true
 
 .PHONY: signoff
 signoff:
@@ -90,13 +99,13 @@ signoff:
 	@# stopped there), which the ECO rounds below close on sign-off's parasitics, so the sign-off chain routes on.
 	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-gds,top to GDS)
 	@# the top's ECO round reads the parasitics of a first sign-off run of its own, whose verdict does not count
-	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top_before_eco > build/signoff/rxc_top_before_eco.log 2>&1 || true
+	@$(call signoff_top_feed,build/signoff/rxc_top_before_eco,)
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics,top ECO round and its GDS)
 	@# the threshold-voltage ECO round reads the parasitics of the ECO round's layout from a run of the slack and clocks checks
-	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --only slack,clocks --out build/signoff/rxc_top_after_eco > build/signoff/rxc_top_after_eco.log 2>&1 || true
+	@$(call signoff_top_feed,build/signoff/rxc_top_after_eco,--only slack$(comma)clocks)
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics,top threshold-voltage ECO round and its GDS)
 	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack and clocks checks
-	@$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --only slack,clocks --out build/signoff/rxc_top_after_vt > build/signoff/rxc_top_after_vt.log 2>&1 || true
+	@$(call signoff_top_feed,build/signoff/rxc_top_after_vt,--only slack$(comma)clocks)
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt,top flat-timing ECO round and its GDS)
 	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top,signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
