@@ -1,6 +1,9 @@
 lane_build := build/flow/rxc_lane
 lane_orfs_results := $(lane_build)/orfs/results/asap7/rxc_lane/base
-lane_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets that are not
+# grouped, so under a parallel make (make ci runs -j2) both ran synthesis at once and one
+# read the other's half-written mem.json (CI failure in the top's synthesis)
+lane_orfs := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rxc_lane/config.mk \
   WORK_HOME=$(CURDIR)/$(lane_build)/orfs \
   NUM_CORES=8 \

@@ -7,7 +7,10 @@ top_orfs_results := $(top_build)/orfs/results/asap7/rxc_top/base
 top_lane_abstract := $(or $(TOP_LANE_VIEWS),$(if $(wildcard build/flow/rxc_lane/rxc_lane.lef),build/flow/rxc_lane,$(top_build)/standin))
 top_lane_views := $(addprefix $(top_lane_abstract)/,rxc_lane.lef rxc_lane_slow.lib rxc_lane_fast.lib)
 
-top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# -j1: the flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets that are not
+# grouped, so under a parallel make (make ci runs -j2) both ran synthesis at once and one
+# read the other's half-written mem.json (CI failure in the top's synthesis)
+top_orfs := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rxc_top/config.mk \
   WORK_HOME=$(CURDIR)/$(top_build)/orfs \
   LANE_ABSTRACT=$(CURDIR)/$(top_lane_abstract) \
