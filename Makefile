@@ -46,6 +46,7 @@ xcheck:
 
 check-selftest:
 	scripts/check_floorplan_selftest.sh
+	flow/common/run_when_changed_selftest.sh
 
 check-lane: lane-place
 	scripts/check_floorplan.py rxc_lane build/flow/rxc_lane/4_place.odb
@@ -76,38 +77,56 @@ SIGNOFF_JOBS ?= 8
 comma := ,
 signoff_status := build/signoff/status.txt
 signoff_step = if $(1); then echo "pass  $(2)" >> $(signoff_status); else echo "FAIL  $(2)" >> $(signoff_status); fi
-# A run of the top whose verdict does not count and whose parasitics and netlist an ECO round reads
-# ($(1): output folder, $(2): options). It runs again only when the top's final layout, the partition's
-# abstract or the sign-off configuration changed, so that a make signoff stopped later resumes without
-# it; a run that fails still feeds the round if it wrote its report.
-signoff_top_feed = flow/common/run_when_changed.sh $(1)/report.json \
-  "$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) $(2) --out $(1) > $(1).log 2>&1 || test -f $(1)/report.json" \
-  build/flow/rxc_top/6_final.odb build/flow/rxc_top/6_final.gds build/flow/rxc_lane/rxc_lane.lef \
-  signoff/rxc_top.toml signoff/rxc_top.limits.toml || true
+# The sign-off runs of make signoff resume by digest (run_when_changed.sh on
+# the run's report.json), so that a make signoff stopped at a later step,
+# which takes longer than a working day, goes on without running them again.
+# A run whose verdict does not count, whose parasitics and netlist an ECO
+# round reads ($(1): sign-off configuration, $(2): output folder, $(3):
+# options, $(4): the layout files that it reads), runs again only when that
+# layout or the sign-off configuration changed; a run that fails still feeds
+# the round if it wrote its report.
+signoff_feed = flow/common/run_when_changed.sh $(2)/report.json \
+  "$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(3) --out $(2) > $(2).log 2>&1 || test -f $(2)/report.json" \
+  $(4) signoff/$(1).toml signoff/$(1).limits.toml || true
+lane_layout := $(addprefix build/flow/rxc_lane/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
+top_layout := $(addprefix build/flow/rxc_top/,6_final.odb 6_final.gds 6_final.v 6_final.spef) build/flow/rxc_lane/rxc_lane.lef
+# A counted run runs again when its level's layout, the committed sources or
+# any uncommitted change (signoff_source, written at the start of make
+# signoff), or the sign-off command's version changed; its verdict is the
+# last line of its log, so a resumed make signoff still reports a failed run
+# as failed.
+signoff_source := build/signoff/source.txt
+signoff_counted = flow/common/run_when_changed.sh $(2)/report.json \
+  "$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(2) > $(2).log 2>&1 || test -f $(2)/report.json" \
+  $(3) signoff/$(1).toml signoff/$(1).limits.toml $(signoff_source) \
+  && tail -n 1 $(2).log && tail -n 1 $(2).log | grep -q '^SIGNOFF PASS'
 
 .PHONY: signoff
 signoff:
 	@mkdir -p build/signoff && rm -f $(signoff_status)
+	@{ $(SIGNOFF) --version; git rev-parse HEAD^{tree}; git status --porcelain; git diff HEAD; } > $(signoff_source).new \
+	  && mv $(signoff_source).new $(signoff_source)
 	@$(call signoff_step,$(MAKE) lane-abstract,partition to GDS and views)
 	@# the ECO round reads the parasitics of a first sign-off run, whose verdict does not count
-	@$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane > build/signoff/rxc_lane_before_eco.log 2>&1 || true
-	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
-	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_lane,signoff run rxc_lane)
+	@$(call signoff_feed,rxc_lane,build/signoff/rxc_lane_before_eco,,$(lane_layout))
+	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func LANE_ECO_PARASITICS=build/signoff/rxc_lane_before_eco/parasitics \
+	  && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
+	@$(call signoff_step,$(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)),signoff run rxc_lane)
 	@# The top's global route stage stops before detailed routing when func setup is more than 30 ps short
 	@# (flow/rxc_top/grt.tcl), unless ROUTE_ANYWAY is set. Its repair leaves -93.5 ps into the partitions'
 	@# mx_a pins (run top-route-11's global route; a clean rebuild of commit c3f4656 gave the same report and
 	@# stopped there), which the ECO rounds below close on sign-off's parasitics, so the sign-off chain routes on.
 	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-gds,top to GDS)
 	@# the top's ECO round reads the parasitics of a first sign-off run of its own, whose verdict does not count
-	@$(call signoff_top_feed,build/signoff/rxc_top_before_eco,)
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_before_eco,,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics,top ECO round and its GDS)
 	@# the threshold-voltage ECO round reads the parasitics of the ECO round's layout from a run of the slack and clocks checks
-	@$(call signoff_top_feed,build/signoff/rxc_top_after_eco,--only slack$(comma)clocks)
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_eco,--only slack$(comma)clocks,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics,top threshold-voltage ECO round and its GDS)
 	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack and clocks checks
-	@$(call signoff_top_feed,build/signoff/rxc_top_after_vt,--only slack$(comma)clocks)
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_vt,--only slack$(comma)clocks,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt,top flat-timing ECO round and its GDS)
-	@$(call signoff_step,$(SIGNOFF) run signoff/rxc_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rxc_top,signoff run rxc_top)
+	@$(call signoff_step,$(call signoff_counted,rxc_top,build/signoff/rxc_top,$(top_layout)),signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
 	@$(call signoff_step,$(MAKE) scan-shift,scan shift through every chain)
 	@$(call signoff_step,$(MAKE) xcheck,four-state reset simulation)

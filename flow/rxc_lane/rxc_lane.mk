@@ -81,7 +81,7 @@ lane-route: lane-grt
 	@$(call lane_stage,route,5_route,5_1_grt)
 
 lane-abstract: lane-final
-	@flow/common/run_when_changed.sh $(lane_build)/rxc_lane.lef \
+	@RWC_KEEP="$(lane_view_files)" flow/common/run_when_changed.sh $(lane_build)/rxc_lane.lef \
 	  "$(call lane_views,6_final,$(lane_build))" \
 	  $(lane_build)/6_final.odb $(lane_build)/6_final.spef $(lane_view_inputs)
 
@@ -94,15 +94,22 @@ lane_gds_cells := $(foreach vt,L R SL,$(lane_platform)/gds/asap7sc7p5t_28_$(vt)_
 # LANE_ROUTED=5_eco.
 LANE_ROUTED ?= 5_route
 
+# (each layout's final stage, GDS and views are kept, so that make signoff,
+# which runs them on the routed layout and then on the ECO round's, resumes
+# without running them again)
+lane_final_files := $(addprefix $(lane_build)/6_final,.odb .def .v .spef .rpt .png .log _shift.log)
+lane_gds_files := $(addprefix $(lane_build)/,6_final.gds 6_final_gds.log klayout.lyt)
+lane_view_files := $(addprefix $(lane_build)/,rxc_lane.lef rxc_lane_fast.lib rxc_lane_typical.lib rxc_lane_slow.lib \
+  abstract_fast.log abstract_typical.log abstract_slow.log)
 lane-final: lane-route
-	@flow/common/run_when_changed.sh $(lane_build)/6_final.odb \
+	@RWC_KEEP="$(lane_final_files)" flow/common/run_when_changed.sh $(lane_build)/6_final.odb \
 	  "LANE_ROUTED=$(LANE_ROUTED) LANE_BUILD=$(lane_build) $(lane_openroad) -log $(lane_build)/6_final.log flow/rxc_lane/final.tcl \
 	   && LANE_BUILD=$(lane_build) $(lane_openroad) -log $(lane_build)/6_final_shift.log flow/rxc_lane/final_shift.tcl \
 	   && PICTURE_ODB=$(lane_build)/6_final.odb PICTURE_PNG=$(CURDIR)/$(lane_build)/6_final.png \
 	      $(lane_openroad) -gui flow/common/picture.tcl > /dev/null" \
 	  $(lane_build)/$(LANE_ROUTED).odb flow/rxc_lane/final.tcl flow/rxc_lane/final_shift.tcl \
 	  flow/rxc_lane/clock_report.tcl $(lane_common) $(lane_sdc)
-	@flow/common/run_when_changed.sh $(lane_build)/6_final.gds \
+	@RWC_KEEP="$(lane_gds_files)" flow/common/run_when_changed.sh $(lane_build)/6_final.gds \
 	  "$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(lane_platform)/KLayout/asap7.lyt \
 	     --output $(lane_build)/klayout.lyt --lef-files $(lane_lefs) --reference-dir $(lane_build) \
 	   && klayout -zz -rd design_name=rxc_lane -rd in_def=$(lane_build)/6_final.def \
@@ -125,7 +132,8 @@ lane-gds-check-selftest:
 # One ECO round on the routed database in mode ECO_MODE (func or shift),
 # on the parasitics of a whole sign-off run of the final database.
 ECO_MODE ?= shift
-lane_eco_parasitics := build/signoff/rxc_lane/parasitics
+LANE_ECO_PARASITICS ?= build/signoff/rxc_lane/parasitics
+lane_eco_parasitics := $(LANE_ECO_PARASITICS)
 
 lane-eco: lane-route
 	@flow/common/run_when_changed.sh $(lane_build)/5_eco.odb \

@@ -177,8 +177,11 @@ top-eco-flat: top-eco-vt
 	  $(top_build)/5_eco_flat_shift_slow.odb flow/rxc_top/eco_route.tcl flow/rxc_top/eco_flat_route_nets.txt flow/rxc_top/load.tcl $(top_common)
 
 # final layout with its reports in both modes
+# (each layout's final stage and GDS are kept, so that make signoff, which
+# runs them in turn on four layouts, resumes without running them again)
+top_final_files := $(addprefix $(top_build)/6_final,.odb .def .v .spef .rpt .png .log _func.log _shift.log)
 top-final: $(if $(filter 5_eco_flat,$(TOP_ROUTED)),top-eco-flat,$(if $(filter 5_eco_vt,$(TOP_ROUTED)),top-eco-vt,$(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)))
-	@flow/common/run_when_changed.sh $(top_build)/6_final.odb \
+	@RWC_KEEP="$(top_final_files)" flow/common/run_when_changed.sh $(top_build)/6_final.odb \
 	  "TOP_ROUTED=$(TOP_ROUTED) TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
 	   $(top_openroad) -log $(top_build)/6_final.log flow/rxc_top/final.tcl \
 	   && TOP_MODE=func TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
@@ -201,7 +204,7 @@ top_lefs := $(top_platform)/lef/asap7_tech_1x_201209.lef \
 top_gds := $(foreach vt,L R SL,$(top_platform)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(top_lane_gds)
 
 top-gds: top-final
-	@flow/common/run_when_changed.sh $(top_build)/6_final.gds \
+	@RWC_KEEP="$(top_build)/6_final.gds $(top_build)/6_final_gds.log $(top_build)/klayout.lyt" flow/common/run_when_changed.sh $(top_build)/6_final.gds \
 	  "python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(top_platform)/KLayout/asap7.lyt \
 	     --output $(top_build)/klayout.lyt --reference-dir $(top_build) --lef-files $(top_lefs) \
 	   && GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=rxc_top \
