@@ -1,9 +1,6 @@
 lane_build := build/flow/rxc_lane
 lane_orfs_results := $(lane_build)/orfs/results/asap7/rxc_lane/base
-# -j1: the flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets that are not
-# grouped, so under a parallel make (make ci runs -j2) both ran synthesis at once and one
-# read the other's half-written mem.json (CI failure in the top's synthesis)
-lane_orfs := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+lane_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rxc_lane/config.mk \
   WORK_HOME=$(CURDIR)/$(lane_build)/orfs \
   NUM_CORES=8 \
@@ -22,10 +19,13 @@ lane_stage = flow/common/run_when_changed.sh $(lane_build)/$(2).odb \
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-cts-views lane-grt lane-route \
         lane-final lane-abstract lane-abstract-placed lane-eco lane-route-picture lane-gds-check-selftest
 
+# MAKEFLAGS is emptied, so that the flow's make runs one job at a time: its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc names two targets that are not grouped, and under make ci's -j2 both ran synthesis at
+# once, one reading the other's half-written mem.json (a CI failure in the top's synthesis)
 lane-synth:
 	@mkdir -p $(lane_build)
 	@rtl="$$($(lane_orfs) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')"; \
-	flow/common/run_when_changed.sh $(lane_build)/1_synth.odb \
+	MAKEFLAGS= flow/common/run_when_changed.sh $(lane_build)/1_synth.odb \
 	  "$(lane_orfs) clean_synth synth \
 	   && cp $(lane_orfs_results)/1_synth.odb $(lane_build)/ \
 	   && cp $(lane_orfs_results)/1_2_yosys.v $(lane_build)/1_synth.v \

@@ -7,10 +7,7 @@ top_orfs_results := $(top_build)/orfs/results/asap7/rxc_top/base
 top_lane_abstract := $(or $(TOP_LANE_VIEWS),$(if $(wildcard build/flow/rxc_lane/rxc_lane.lef),build/flow/rxc_lane,$(top_build)/standin))
 top_lane_views := $(addprefix $(top_lane_abstract)/,rxc_lane.lef rxc_lane_slow.lib rxc_lane_fast.lib)
 
-# -j1: the flow's rule for 1_2_yosys.v and 1_2_yosys.sdc names two targets that are not
-# grouped, so under a parallel make (make ci runs -j2) both ran synthesis at once and one
-# read the other's half-written mem.json (CI failure in the top's synthesis)
-top_orfs := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rxc_top/config.mk \
   WORK_HOME=$(CURDIR)/$(top_build)/orfs \
   LANE_ABSTRACT=$(CURDIR)/$(top_lane_abstract) \
@@ -43,10 +40,13 @@ top-standin:
 	  "python3 flow/rxc_top/lane_standin.py --manual doc/interface.rst --out $(top_build)/standin" \
 	  flow/rxc_top/lane_standin.py doc/interface.rst
 
+# MAKEFLAGS is emptied, so that the flow's make runs one job at a time: its rule for 1_2_yosys.v and
+# 1_2_yosys.sdc names two targets that are not grouped, and under make ci's -j2 both ran synthesis at
+# once, one reading the other's half-written mem.json (a CI failure in the top's synthesis)
 top-synth: $(if $(findstring standin,$(top_lane_abstract)),top-standin)
 	@mkdir -p $(top_build)
 	@rtl="$$($(top_orfs) print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')"; \
-	flow/common/run_when_changed.sh $(top_build)/1_synth.odb \
+	MAKEFLAGS= flow/common/run_when_changed.sh $(top_build)/1_synth.odb \
 	  "$(top_orfs) clean_synth synth \
 	   && cp $(top_orfs_results)/1_synth.odb $(top_build)/ \
 	   && cp $(top_orfs_results)/1_2_yosys.v $(top_build)/1_synth.v \
