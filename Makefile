@@ -81,13 +81,17 @@ signoff_step = if $(1); then echo "pass  $(2)" >> $(signoff_status); else echo "
 # the run's report.json), so that a make signoff stopped at a later step,
 # which takes longer than a working day, goes on without running them again.
 # A run whose verdict does not count, whose parasitics and netlist an ECO
-# round reads ($(1): sign-off configuration, $(2): output folder, $(3):
-# options, $(4): the layout files that it reads), runs again only when that
-# layout or the sign-off configuration changed; a run that fails still feeds
-# the round if it wrote its report.
+# round reads ($(1): sign-off configuration, $(2): output folder, $(3): the
+# layout files that it reads), runs the slack and clocks checks only, which
+# extract the parasitics of every corner; the rounds read only those and the
+# netlist.
+# It runs again only when that layout or the sign-off configuration changed.
+# A run that fails still feeds the round if it wrote the parasitics of the
+# slow corner.
 signoff_feed = flow/common/run_when_changed.sh $(2)/report.json \
-  "$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(3) --out $(2) > $(2).log 2>&1 || test -f $(2)/report.json" \
-  $(4) signoff/$(1).toml signoff/$(1).limits.toml || true
+  "$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only slack$(comma)clocks --out $(2) > $(2).log 2>&1 \
+   || test -f $(2)/parasitics/SS.spef" \
+  $(3) signoff/$(1).toml signoff/$(1).limits.toml || true
 lane_layout := $(addprefix build/flow/rxc_lane/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
 top_layout := $(addprefix build/flow/rxc_top/,6_final.odb 6_final.gds 6_final.v 6_final.spef) build/flow/rxc_lane/rxc_lane.lef
 # A counted run runs again when its level's layout, the committed sources or
@@ -107,8 +111,8 @@ signoff:
 	@{ $(SIGNOFF) --version; git rev-parse HEAD^{tree}; git status --porcelain; git diff HEAD; } > $(signoff_source).new \
 	  && mv $(signoff_source).new $(signoff_source)
 	@$(call signoff_step,$(MAKE) lane-abstract,partition to GDS and views)
-	@# the ECO round reads the parasitics of a first sign-off run, whose verdict does not count
-	@$(call signoff_feed,rxc_lane,build/signoff/rxc_lane_before_eco,,$(lane_layout))
+	@# the ECO round reads the parasitics of a first sign-off run of the slack and clocks checks, whose verdict does not count
+	@$(call signoff_feed,rxc_lane,build/signoff/rxc_lane_before_eco,$(lane_layout))
 	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func LANE_ECO_PARASITICS=build/signoff/rxc_lane_before_eco/parasitics \
 	  && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
 	@$(call signoff_step,$(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)),signoff run rxc_lane)
@@ -117,14 +121,14 @@ signoff:
 	@# mx_a pins (run top-route-11's global route; a clean rebuild of commit c3f4656 gave the same report and
 	@# stopped there), which the ECO rounds below close on sign-off's parasitics, so the sign-off chain routes on.
 	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-gds,top to GDS)
-	@# the top's ECO round reads the parasitics of a first sign-off run of its own, whose verdict does not count
-	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_before_eco,,$(top_layout))
+	@# the top's ECO round reads the parasitics of a first run of the slack and clocks checks of its own
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_before_eco,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics,top ECO round and its GDS)
 	@# the threshold-voltage ECO round reads the parasitics of the ECO round's layout from a run of the slack and clocks checks
-	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_eco,--only slack$(comma)clocks,$(top_layout))
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_eco,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics,top threshold-voltage ECO round and its GDS)
 	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack and clocks checks
-	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_vt,--only slack$(comma)clocks,$(top_layout))
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_vt,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt,top flat-timing ECO round and its GDS)
 	@$(call signoff_step,$(call signoff_counted,rxc_top,build/signoff/rxc_top,$(top_layout)),signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
