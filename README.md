@@ -211,13 +211,18 @@ review finding or a failing test, named in its commit.
   chain now sets it for the top's steps to GDS. The top's steps ran one by
   one in the main build folder (runs top-route-11, top-eco-1,
   top-eco-vt-1, top-eco-flat-2 and the sign-off runs named above), not as
-  one `make signoff`. The whole target takes about 16 hours, longer than
-  a working session here. A stopped run resumes its flow stages by
-  digest, and from commit 495a725 on also the top's three sign-off runs
-  whose verdict does not count; the partition's two runs, the final stages
-  of the earlier layouts and the counted top run go again. Run
-  make-signoff-4 (commit 495a725, on the clean clone) was started and had
-  not reached the top's steps when this was written.
+  one `make signoff`. The whole target takes longer than a working
+  session here (about 16 hours before commit fcc14e0), so it is built to
+  resume: from commit e646c3e on, every flow stage, every sign-off run and
+  each layout's final stage, GDS and partition views (kept per digest by
+  `flow/common/run_when_changed.sh`) are skipped or restored when their
+  inputs have not changed, and from commit fcc14e0 on the four runs that
+  only feed an ECO round run the slack and clocks checks alone (the
+  partition's took 643 s in run make-signoff-6; its whole run in
+  make-signoff-3 took 3,328 s). Run make-signoff-6 (commit fcc14e0, on the clean
+  clone that runs make-signoff-3 and make-signoff-4 had built) was
+  started and had not reached the top's detailed route when this was
+  written.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop is 1.87% against 2.0% (run
   signoff-top-7).
