@@ -115,12 +115,19 @@ signoff:
 	@$(call signoff_feed,rxc_lane,build/signoff/rxc_lane_before_eco,$(lane_layout))
 	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func LANE_ECO_PARASITICS=build/signoff/rxc_lane_before_eco/parasitics \
 	  && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
-	@$(call signoff_step,$(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)),signoff run rxc_lane)
+	@# The partition's counted run reads the partition's layout only and nothing of it is read before the
+	@# flat-timing round (its netlist and parasitics), so it runs beside the top's steps to GDS, and its
+	@# verdict is taken once those are done.
+	@rm -f build/signoff/rxc_lane.rc
+	@( $(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)) > build/signoff/rxc_lane.step.log 2>&1; \
+	   echo $$? > build/signoff/rxc_lane.rc ) &
 	@# The top's global route stage stops before detailed routing when func setup is more than 30 ps short
 	@# (flow/rxc_top/grt.tcl), unless ROUTE_ANYWAY is set. Its repair leaves -93.5 ps into the partitions'
 	@# mx_a pins (run top-route-11's global route; a clean rebuild of commit c3f4656 gave the same report and
 	@# stopped there), which the ECO rounds below close on sign-off's parasitics, so the sign-off chain routes on.
 	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-gds,top to GDS)
+	@while [ ! -f build/signoff/rxc_lane.rc ]; do sleep 60; done; cat build/signoff/rxc_lane.step.log; \
+	  $(call signoff_step,test "$$(cat build/signoff/rxc_lane.rc)" = 0,signoff run rxc_lane)
 	@# the top's ECO round reads the parasitics of a first run of the slack and clocks checks of its own
 	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_before_eco,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics,top ECO round and its GDS)
