@@ -273,20 +273,24 @@ the top, and runs `signoff run --early` on the placed partition and the
 synthesized top.
 
 `make signoff` rebuilds both levels to GDS, runs `signoff run` at `rxc_lane`
-and then at `rxc_top`, each level once before and once after its ECO round
-(which reads the parasitics of the first run; only the last run's verdict
-counts). At the top, a run of the slack and clocks checks alone on the ECO
-round's layout gives the parasitics that the threshold-voltage round
-(`flow/rxc_top/eco_vt.py`) reads. A second such run, on that round's
-layout, gives the netlist and parasitics that the flat-timing ECO round
-(`flow/rxc_top/eco_flat.py`, `make top-eco-flat`) reads, and the counted
-run follows that round.
-Then come the project's own checks (`doc/checks.rst`):
+and then at `rxc_top`, after each level's ECO rounds; only those two runs'
+verdicts count. Each ECO round reads the parasitics of a run of the slack
+and clocks checks alone on the layout before it: at the partition, its ECO
+round; at the top, the ECO round, the threshold-voltage round
+(`flow/rxc_top/eco_vt.py`) and the flat-timing ECO round
+(`flow/rxc_top/eco_flat.py`, `make top-eco-flat`), which reads that run's
+netlist as well. The partition's counted run goes beside the top's steps to
+GDS. Then come the project's own checks (`doc/checks.rst`):
 flat timing across the hierarchy, the clock trees of both levels together,
 the Gray pointer buses, the cell mix, the scan shift through every chain and
 the four-state reset simulation. It takes hours and runs outside CI. Every
 step runs, and the target fails at the end if any did; misses that are
-known stand in `signoff/pending`.
+known stand in `signoff/pending`. A stopped `make signoff` resumes: a flow
+stage or sign-off run whose inputs have not changed is not run again, and
+each layout's final stage, GDS and partition views are kept under `kept/`
+in the level's build folder and restored when the same inputs come back. A
+counted run runs again when the committed sources, any uncommitted change
+or the `signoff` version changed (`build/signoff/source.txt`).
 
 | folder | contents |
 |---|---|
