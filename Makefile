@@ -92,8 +92,10 @@ signoff_feed = flow/common/run_when_changed.sh $(2)/report.json \
   "$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only slack$(comma)clocks --out $(2) > $(2).log 2>&1 \
    || test -f $(2)/parasitics/SS.spef" \
   $(3) signoff/$(1).toml signoff/$(1).limits.toml || true
-lane_layout := $(addprefix build/flow/rxc_lane/,6_final.odb 6_final.gds 6_final.v 6_final.spef)
-top_layout := $(addprefix build/flow/rxc_top/,6_final.odb 6_final.gds 6_final.v 6_final.spef) build/flow/rxc_lane/rxc_lane.lef
+# the build files that the levels' sign-off configurations name
+lane_layout := $(addprefix build/flow/rxc_lane/,1_synth.v 6_final.odb 6_final.gds)
+top_layout := $(addprefix build/flow/rxc_top/,1_synth.v 6_final.odb 6_final.gds) \
+  $(addprefix build/flow/rxc_lane/,rxc_lane.lef 6_final.gds rxc_lane_slow.lib rxc_lane_fast.lib rxc_lane_typical.lib)
 # A counted run runs again when its level's layout, the committed sources or
 # any uncommitted change (signoff_source, written at the start of make
 # signoff), or the sign-off command's version changed; its verdict is the
