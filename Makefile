@@ -121,7 +121,7 @@ signoff:
 	@# flat-timing round (its netlist and parasitics), so it runs beside the top's steps to GDS, and its
 	@# verdict is taken once those are done.
 	@rm -f build/signoff/rxc_lane.rc
-	@( $(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)) > build/signoff/rxc_lane.step.log 2>&1; \
+	@( { $(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)); } > build/signoff/rxc_lane.step.log 2>&1; \
 	   echo $$? > build/signoff/rxc_lane.rc ) &
 	@# The top's global route stage stops before detailed routing when func setup is more than 30 ps short
 	@# (flow/rxc_top/grt.tcl), unless ROUTE_ANYWAY is set. Its repair leaves -93.5 ps into the partitions'
