@@ -82,14 +82,16 @@ signoff_step = if $(1); then echo "pass  $(2)" >> $(signoff_status); else echo "
 # which takes longer than a working day, goes on without running them again.
 # A run whose verdict does not count, whose parasitics and netlist an ECO
 # round reads ($(1): sign-off configuration, $(2): output folder, $(3): the
-# layout files that it reads), runs the slack and clocks checks only, which
-# extract the parasitics of every corner; the rounds read only those and the
-# netlist.
+# layout files that it reads, $(4): more checks), runs the slack and clocks
+# checks only, which extract the parasitics of every corner; the rounds read
+# only those and, in the flat-timing round, the netlist, which the run
+# exports for its parasitics check alone (the slack and clocks checks read
+# the database), so that round's run adds that check.
 # It runs again only when that layout or the sign-off configuration changed.
 # A run that fails still feeds the round if it wrote the parasitics of the
 # slow corner.
 signoff_feed = flow/common/run_when_changed.sh $(2)/report.json \
-  "$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only slack$(comma)clocks --out $(2) > $(2).log 2>&1 \
+  "$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only slack$(comma)clocks$(4) --out $(2) > $(2).log 2>&1 \
    || test -f $(2)/parasitics/SS.spef" \
   $(3) signoff/$(1).toml signoff/$(1).limits.toml || true
 # the build files that the levels' sign-off configurations name
@@ -136,8 +138,8 @@ signoff:
 	@# the threshold-voltage ECO round reads the parasitics of the ECO round's layout from a run of the slack and clocks checks
 	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_eco,$(top_layout))
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics,top threshold-voltage ECO round and its GDS)
-	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack and clocks checks
-	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_vt,$(top_layout))
+	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack, clocks and parasitics checks
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_vt,$(top_layout),$(comma)parasitics)
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt,top flat-timing ECO round and its GDS)
 	@$(call signoff_step,$(call signoff_counted,rxc_top,build/signoff/rxc_top,$(top_layout)),signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
