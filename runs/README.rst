@@ -611,6 +611,18 @@ memories' typical-only views, so they are estimates.
      - 64,572
      - 9,036.1
      - ``make-signoff-3.rst``
+   * - make-signoff-8
+     - rxc_lane, rxc_top
+     - 8fe9966
+     - ``make signoff`` on the clean clone, commit e397411, resuming by digest: partition restored and signed off again (SIGNOFF PASS, figures of signoff-lane-5); top global route, shift hold stage and detailed route byte for byte equal to run top-route-11's; stopped at the end of the working session before the top's ECO round
+     - +3.0
+     - 0.0
+     - +17.6 / +4.9
+     - 
+     - 0
+     - 64,572
+     - 9,036.1
+     - ``make-signoff-8.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -25,7 +25,8 @@ and the top in run signoff-top-9 (30 checks passed, none failed or open),
 on the layout of the flat-timing ECO round (run top-eco-flat-2). The
 project's own checks pass on it as well, flat timing across the levels
 included, and `signoff/pending` is empty. `make signoff` from a clean
-checkout has not yet run through the top's steps (see the open items).
+checkout has run through the top's route to GDS, with the same databases
+as the main build, but not yet to its end (see the open items).
 The RTL is frozen (see below).
 
 The partition `rxc_lane` is routed, filled and streamed to GDS, and its
@@ -201,28 +202,27 @@ review finding or a failing test, named in its commit.
   calls.
 - Detailed routing of the top runs on 14 threads (8,766 s on run
   top-route-11).
-- `make signoff` has run from a clean checkout through the partition's
-  steps (runs make-signoff-1 and make-signoff-3, the latter on commit
-  c3f4656 with the same figures as run signoff-lane-5); its top steps have
-  not. Run make-signoff-3 stopped at the top's global route, whose gate
-  stops a route more than 30 ps short of func setup unless
-  `ROUTE_ANYWAY` is set (-93.5 ps, the same report as the main build's
-  route, which had been run with it; `runs/make-signoff-3.rst`). The
-  chain now sets it for the top's steps to GDS. The top's steps ran one by
-  one in the main build folder (runs top-route-11, top-eco-1,
-  top-eco-vt-1, top-eco-flat-2 and the sign-off runs named above), not as
-  one `make signoff`. The whole target takes longer than a working
-  session here (about 16 hours before commit fcc14e0), so it is built to
-  resume: from commit e646c3e on, every flow stage, every sign-off run and
-  each layout's final stage, GDS and partition views (kept per digest by
-  `flow/common/run_when_changed.sh`) are skipped or restored when their
-  inputs have not changed, and from commit fcc14e0 on the four runs that
-  only feed an ECO round run the slack and clocks checks alone (the
-  partition's took 643 s in run make-signoff-6; its whole run in
-  make-signoff-3 took 3,328 s). Run make-signoff-6 (commit fcc14e0, on the clean
-  clone that runs make-signoff-3 and make-signoff-4 had built) was
-  started and had not reached the top's detailed route when this was
-  written.
+- `make signoff` from a clean checkout has not yet run to its end. It
+  takes longer than a working session here (about 16 hours before commit
+  fcc14e0), so it is built to resume: from commit e646c3e on, every flow
+  stage and sign-off run whose inputs have not changed is skipped, and
+  each layout's final stage, GDS and partition views are kept per digest
+  and restored (`flow/common/run_when_changed.sh`). Run make-signoff-8
+  (commit e397411, on a clean clone with its own build folder;
+  `runs/make-signoff-8.rst`) passed the partition again (SIGNOFF PASS,
+  the figures of run signoff-lane-5) and took the top to GDS: its global
+  route, shift hold stage and detailed route databases are byte for byte
+  those of the main build's run top-route-11, and its final stage reads
+  the same -74.7 ps. It was stopped with the working session while
+  the run that feeds the top's ECO round was under way; the ECO, threshold-voltage and flat-timing
+  rounds, the top's counted run and the own checks remain, and the next
+  start resumes there. On the way, the chain's run that feeds the
+  flat-timing round was found to leave out the netlist that the round
+  reads (a slack and clocks run exports none); it now adds the
+  parasitics check (commit a5c7dab). The top's steps of the signed-off
+  layout ran one by one in the main build folder (runs top-route-11,
+  top-eco-1, top-eco-vt-1, top-eco-flat-2 and the sign-off runs named
+  above), not as one `make signoff`.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop is 1.87% against 2.0% (run
   signoff-top-7).
