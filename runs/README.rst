@@ -614,7 +614,7 @@ memories' typical-only views, so they are estimates.
    * - make-signoff-8
      - rxc_lane, rxc_top
      - 8fe9966
-     - ``make signoff`` on the clean clone, commit e397411, resuming by digest: partition restored and signed off again (SIGNOFF PASS, figures of signoff-lane-5); top global route, shift hold stage and detailed route byte for byte equal to run top-route-11's; stopped at the end of the working session before the top's ECO round
+     - ``make signoff`` on the clean clone, commit e397411, resuming by digest: partition restored and signed off again (SIGNOFF PASS, figures of signoff-lane-5); top global route, shift hold stage and detailed route byte for byte equal to run top-route-11's; the run feeding the top's ECO round read -74.7 ps setup and -20.5 ps hold, as signoff-top-4; stopped with the working session as the top's ECO round began
      - +3.0
      - 0.0
      - +17.6 / +4.9

@@ -90,6 +90,23 @@ and its GDS took 61 s. The status file at that point::
    pass  top to GDS
    pass  signoff run rxc_lane
 
+The run that feeds the top's ECO round (slack and clocks, 1,722 s) then
+read what run signoff-top-4, the whole run on top-route-11's layout, had
+read::
+
+   FAIL  slack        37 of 42 items passed, 1192 s
+   FAIL  clocks       8 of 10 items passed, 1718 s
+   figures: period_ns=0.941 setup_slack_ns=-0.074745 hold_slack_ns=-0.020451
+
+(func setup -74.7 ps, shift hold -20.5 ps; the clocks items are the clock
+slew at the typical corner that the ECO round mends). Its verdict does not
+count; the ECO round reads its parasitics. The run was stopped with the
+working session as the ECO round began. What remains is the ECO round and
+its route (about 2.5 hours in run top-eco-1), the threshold-voltage and
+flat-timing rounds with their feeding runs, the top's counted run and the
+own checks; the next ``make signoff`` on the clone resumes at the ECO
+round.
+
 The partition's step log of this run is empty: the redirection had caught
 only the verdict test's lines (the verdict and the run's own log,
 ``build/signoff/rxc_lane.log``, are whole); commit 26fc447 mends it for the

@@ -213,10 +213,11 @@ review finding or a failing test, named in its commit.
   the figures of run signoff-lane-5) and took the top to GDS: its global
   route, shift hold stage and detailed route databases are byte for byte
   those of the main build's run top-route-11, and its final stage reads
-  the same -74.7 ps. It was stopped with the working session while
-  the run that feeds the top's ECO round was under way; the ECO, threshold-voltage and flat-timing
-  rounds, the top's counted run and the own checks remain, and the next
-  start resumes there. On the way, the chain's run that feeds the
+  the same -74.7 ps; the run that feeds the top's ECO round read func
+  setup -74.7 ps and shift hold -20.5 ps, as run signoff-top-4 had. It
+  was stopped with the working session as the ECO round began; the ECO,
+  threshold-voltage and flat-timing rounds, the top's counted run and the
+  own checks remain, and the next start resumes there. On the way, the chain's run that feeds the
   flat-timing round was found to leave out the netlist that the round
   reads (a slack and clocks run exports none); it now adds the
   parasitics check (commit a5c7dab). The top's steps of the signed-off
