@@ -25,8 +25,10 @@ and the top in run signoff-top-9 (30 checks passed, none failed or open),
 on the layout of the flat-timing ECO round (run top-eco-flat-2). The
 project's own checks pass on it as well, flat timing across the levels
 included, and `signoff/pending` is empty. `make signoff` from a clean
-checkout has run through the top's route to GDS, with the same databases
-as the main build, but not yet to its end (see the open items).
+checkout has run through the top's route to GDS and its ECO and
+threshold-voltage rounds, with the same databases as the main build, but
+not yet to its end (runs make-signoff-8 and make-signoff-9; see the open
+items).
 The RTL is frozen (see below).
 
 The partition `rxc_lane` is routed, filled and streamed to GDS, and its
@@ -214,10 +216,17 @@ review finding or a failing test, named in its commit.
   route, shift hold stage and detailed route databases are byte for byte
   those of the main build's run top-route-11, and its final stage reads
   the same -74.7 ps; the run that feeds the top's ECO round read func
-  setup -74.7 ps and shift hold -20.5 ps, as run signoff-top-4 had. It
-  was stopped with the working session as the ECO round began; the ECO,
-  threshold-voltage and flat-timing rounds, the top's counted run and the
-  own checks remain, and the next start resumes there. On the way, the chain's run that feeds the
+  setup -74.7 ps and shift hold -20.5 ps, as run signoff-top-4 had. Run
+  make-signoff-9 (commit c91737e, the same clone; `runs/make-signoff-9.rst`)
+  resumed it: the ECO round's repair sessions and route (7,908 s on 14
+  threads) and the threshold-voltage round wrote databases byte for byte
+  those of the main build, the runs feeding the next rounds read what runs
+  signoff-top-5 (-16.0 ps, -3.1 ps) and signoff-top-7 (+5.4 ps, +2.5 ps)
+  had read, and the flat-timing round chose the same moves and repeaters
+  as run top-eco-flat-2. It was stopped with the working session minutes
+  into that round's route; the route, the final stage, the top's counted run
+  and the own checks remain, and the next start resumes there.
+  On the way, the chain's run that feeds the
   flat-timing round was found to leave out the netlist that the round
   reads (a slack and clocks run exports none); it now adds the
   parasitics check (commit a5c7dab). The top's steps of the signed-off
