@@ -99,9 +99,9 @@ fast, none elsewhere; 1,374 s) are byte for byte the main build's::
    5_eco_flat_move.odb        4c975d6322de84a5
    5_eco_flat_shift_slow.odb  4a85538f2fa2073d
 
-The run was stopped with the working session at the start of the
-flat-timing round's route, about an hour into that route. Its stages up
-to there resume by digest. What remains is that route (2 h 5 min in run
+The run was stopped by its process group, before the working session's
+end, a minute into the flat-timing round's route (about five hours after
+its start). Its stages up to there resume by digest. What remains is that route (2 h 5 min in run
 top-eco-flat-2), the final stage and GDS, the top's counted run (about
 1.5 hours) and the own checks; the next ``make signoff`` on the clone
 resumes at the route.
