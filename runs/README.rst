@@ -626,7 +626,7 @@ memories' typical-only views, so they are estimates.
    * - make-signoff-9
      - rxc_lane, rxc_top
      - 8fe9966
-     - ``make signoff`` resumed on the clean clone, commit c91737e: partition signed off again (SIGNOFF PASS, figures of signoff-lane-5); the top's ECO round (route 7,908 s), threshold-voltage round and flat-timing round's choice and hold sessions byte for byte equal to the main build's; the feeding runs read -16.0 / -3.1 ps after the ECO round and +5.4 / +2.5 ps after the threshold-voltage round, as signoff-top-5 and signoff-top-7; stopped with the working session a minute into the flat-timing round's route
+     - ``make signoff`` resumed on the clean clone, commit c91737e: partition signed off again (SIGNOFF PASS, figures of signoff-lane-5); the top's ECO round (route 7,908 s), threshold-voltage round and flat-timing round's choice and hold sessions byte for byte equal to the main build's; the feeding runs read -16.0 / -3.1 ps after the ECO round and +5.4 / +2.5 ps after the threshold-voltage round, as signoff-top-5 and signoff-top-7; stopped a minute into the flat-timing round's route, to land before the session's end
      - +3.0
      - 0.0
      - +17.6 / +4.9

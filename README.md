@@ -223,7 +223,7 @@ review finding or a failing test, named in its commit.
   those of the main build, the runs feeding the next rounds read what runs
   signoff-top-5 (-16.0 ps, -3.1 ps) and signoff-top-7 (+5.4 ps, +2.5 ps)
   had read, and the flat-timing round chose the same moves and repeaters
-  as run top-eco-flat-2. It was stopped with the working session a minute
+  as run top-eco-flat-2. It was stopped a minute
   into that round's route; the route, the final stage, the top's counted run
   and the own checks remain, and the next start resumes there.
   On the way, the chain's run that feeds the
