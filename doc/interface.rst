@@ -98,13 +98,14 @@ are both high. ``cmd_ready`` is driven by a flip-flop, and ``cmd_data`` and
 ``cmd_valid`` go only to flip-flops, so no path runs from a command input to an
 output. Transferred words wait in a buffer of two words and are taken in order,
 one a cycle, and a word acts in the cycle after it is taken. The oldest word is
-held back while it is a window command and the window queue is full (counting
-a window command taken in the cycle before), while it is the command or payload
-word of a kernel write and a window is open or the matrix pass of its last
+held back while it is the command or payload word of a kernel write and a
+window is open (until the release that closes it or the group goes idle, as
+the specification gives under Window commands) or the matrix pass of its last
 block has not ended, and while it is the fourth payload word of a coefficient
 write that goes to the shadow set and a pending or running matrix pass reads
-that set. A coefficient write that is discarded because a swap is pending is
-never held.
+that set. A window command is never held: one that acts while four windows are
+queued is dropped and counted. A coefficient write that is discarded because a
+swap is pending is never held.
 
 ``cmd_ready`` is low from the first ``core_clk`` edge after ``core_rst_n``
 falls until the first edge after the reset synchronizer releases, which is the
@@ -156,7 +157,7 @@ effect is seen in the result headers.
      - reported in header bit 46, cleared by the header
    * - window number (16 bits)
      - 0
-     - each accepted window command
+     - every window command, of any length, receives the next window number
      - reported in header bits 15:0
    * - dropped windows (8 bits)
      - 0
@@ -174,6 +175,8 @@ Requests that meet
    * - kernel write and an integration read
      - the read wins; the write waits in the decoder until no window
        is open, so a window sees the kernel as it was at its first release
+   * - window command while four windows are queued
+     - dropped at once and counted; the command stream goes on
    * - coefficient write while a swap is pending
      - the write is consumed and discarded, header bit 46 is set
    * - swap command while a swap is pending
@@ -181,10 +184,14 @@ Requests that meet
    * - swap and a running matrix pass
      - the set is chosen at each release; a pass uses the set of its block
    * - window command and a stream restart
-     - an open window is aborted and counted as dropped; queued windows stay
-       and are matched against the new stream's block numbers
+     - an open window whose last block has not been released is aborted and
+       counted as dropped, one whose last block has been released comes out;
+       queued windows stay and are matched against the new stream's block
+       numbers
    * - window command naming a block already released
-     - dropped at the next release and counted
+     - dropped at the next release and counted; at that release every such
+       window at the front of the queue goes, and the first one left opens if
+       it starts at the released block
    * - lane enable change and a running stream
      - takes effect at the lane's next stream start
    * - command in the first cycle after core reset

@@ -268,8 +268,8 @@ of lanes 0 to 3, then tone 1, and so on. Result word ``4t + n`` of a window is
    * - bits
      - field
    * - 15:0
-     - window number, counted from 0 after core reset for every accepted
-       window command
+     - window number, counted from 0 after core reset; every window command,
+       of any length, receives the next window number
    * - 31:16
      - first block ``B``
    * - 37:32
@@ -304,10 +304,12 @@ first word. The core side of each lane is in one of three states:
      - meaning
    * - discard
      - out of the lockstep; words are removed until a word with the
-       stream-start flag is at the head
+       stream-start flag is at the head and the lane is enabled; a disabled
+       lane removes that word too
    * - start
      - the head word starts a stream, and the lane offers block 0 once it
-       holds 16 words with no later stream start among them
+       holds 16 words with no later stream start among them. If a later
+       stream start comes first, the lane goes to discard.
    * - run
      - the lane is in the lockstep; it offers its next block once it holds 12
        words with no stream start among them
@@ -329,7 +331,8 @@ Deskew control follows these rules each core cycle:
 2. When lanes run, the next block (block number plus one) is released to the
    running lanes once all of them offer it. 192 cycles after the first running
    lane offered it, the running lanes that still don't offer it are dropped,
-   and the block is released to the rest.
+   and the block is released to the rest. The count starts again at the next
+   offer when no running lane offers the block.
 3. When lanes run and none of them has offered a block for 256 cycles since
    the last release, all of them are dropped and the group is idle.
 4. Releases are at least 80 cycles apart, the initiation interval of the
@@ -356,13 +359,17 @@ block 0 is at most 88 cycles, below the limit of 128. The first lane then
 holds 16 words plus 131 cycles of arrivals (16 words), 32 in all, below the
 overflow mark of 44.
 
-In a running stream the first lane offers each block with 12 words. The lag
-between lanes grows from the start skew by one word in 5,000 when two lanes
-are 200 ppm apart. The 192-cycle limit allows a lag of 180 ns (22.6 words), at
-which the first lane holds 12 + 23 words, below the mark of 44. A stream stays
-aligned while its lag grows from 10 words to 22.6 words, so the longest
-aligned stream at the worst offset is 63,000 words, 504 us. Readout windows
-are at most 4 us.
+In a running stream the last lane offers each block with 12 words, and the
+lag between lanes grows from the start skew by one word in 5,000 when two
+lanes are 200 ppm apart. Once the first lane holds a whole block in reserve,
+it offers each block right after the release, so rule 2's wait never grows
+past one block period and never reaches 192 cycles. The first lanes' reserve
+grows instead: they hold 12 words plus the lag, plus under one word that
+arrives while the last lane's offer is seen and released, until they reach
+the overflow mark of 44 and leave the lockstep. With lanes 80 ns apart at
++100 and -100 ppm, the lag grows from 10 words to about 31, and all four
+lanes stay aligned for about 106,000 words (850 us); then the two +100 ppm
+lanes overflow. Readout windows are at most 4 us.
 
 The overflow mark of 44 keeps the lane side from ever finding the buffer full
 while the core side still counts the lane as healthy. The core side sees the
@@ -433,24 +440,30 @@ Unknown operations are consumed and ignored.
      - enable of lane ``n`` in bit ``n``
      - 0
 
+Bits that no field uses are ignored.
+
 Window commands
 ~~~~~~~~~~~~~~~
 
-A window command receives the next window number and joins a queue of four.
-A window command waits in the decoder while the queue is full, and the
-command stream stops behind it. At each release of block ``r``:
+Every window command, of any length, receives the next window number. A
+window command with length 0 or over 42 is dropped at once, and so is one
+that acts while four windows are queued; any other joins the queue of four.
+The command stream never waits for room in the queue.
+
+A window is open from the release of its first block until it is closed or
+aborted. At each release of block ``r`` the rules apply in this order:
 
 1. A window that ended with block ``r-1`` is closed.
-2. If no window is open and the queue's first window starts at ``r``, it
-   opens.
-3. Otherwise, if the queue's first window starts before ``r`` (as an unsigned
-   16-bit number), it is dropped. So is a window that would overlap the open
-   one.
-4. An open window is aborted and dropped at a block-0 release and when the
-   group goes idle.
+2. An open window whose last block has not been released is aborted and
+   dropped at a block-0 release and when the group goes idle. One whose last
+   block has been released is closed there and comes out.
+3. Every window at the front of the queue that starts before ``r`` (as an
+   unsigned 16-bit number), or that would overlap the open window, is
+   dropped, up to the first window that does neither.
+4. If no window is open and the queue's first window now starts at ``r``,
+   it opens.
 
-A window command with length 0 or over 42 is dropped at once. Dropped windows
-are counted in the next header. A queued window is kept across a stream
+Dropped windows are counted in the next header. A queued window is kept across a stream
 restart and is matched against the new stream's block numbers.
 
 Coefficient sets
@@ -473,10 +486,12 @@ both sets are undefined.
 Kernel writes
 ~~~~~~~~~~~~~
 
-A kernel write waits in the decoder while a window is open. A window
-therefore sees the kernel as it was when its first block was released, and
-integration reads always win the kernel memory's single port. With
-back-to-back windows a kernel write waits until the windows end. The kernel's
+A kernel write waits in the decoder while a window is open, that is until
+the release that closes the window (rule 1 of Window commands) or until the
+group goes idle, and until the matrix pass of the window's last block has
+ended. A window therefore sees the kernel as it was when its first block was
+released, and integration reads always win the kernel memory's single port.
+With back-to-back windows a kernel write waits until the windows end. The kernel's
 contents are undefined after core reset.
 
 Lane enable
