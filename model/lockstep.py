@@ -17,6 +17,7 @@ LIMIT_RUN_CYCLES = 192
 QUIET_CYCLES = 256
 RELEASE_II_CYCLES = 80
 CT_LAST_CYCLES = 72
+PASS_START_CYCLES = 80
 QUEUE_DEPTH = 4
 RESULT_FIFO_DEPTH = 40
 WINDOW_WORDS = 33
@@ -27,6 +28,9 @@ HEADER_EARLY_CYCLES = 90
 HEADER_LATE_CYCLES = 175
 LAST_WORD_LATE_CYCLES = 200
 ATTRIBUTION_MARGIN_CYCLES = 20
+
+# from a release to the end of the block's matrix pass, two cycles a bin
+PASS_END_CYCLES = PASS_START_CYCLES + 2 * arith.BINS
 
 CORE_RESET = 1
 LANE_RESET = 2
@@ -284,6 +288,7 @@ class CoreModel:
         self.last_release = -10**9
         self.queue = []
         self.open = None
+        self.pass_end = -1
         self.window_number = 0
         self.active = 0
         self.pending_swap = None
@@ -308,50 +313,54 @@ class CoreModel:
         window.status_cycle = cycle
         self.drops.append((cycle, window.number, reason))
 
-    def abort_open(self, cycle, reason):
+    def end_open(self, cycle):
         window = self.open
         if window is None:
             return
         if len(window.releases) == window.length:
-            self.fail(cycle, f"window {window.number} ends with the last block of a stream")
-        self.drop(window, cycle, reason)
+            window.status = "closed"
+            window.status_cycle = cycle
+        else:
+            self.drop(window, cycle, "aborted")
         self.open = None
 
     def window_release(self, release):
         r = release.block
         cycle = release.cycle
-        if r == 0 and self.open is not None:
-            self.abort_open(cycle, "aborted")
+
+        # close or abort the open window
         if self.open is not None and (self.open.first + self.open.length - 1) & 0xFFFF == (r - 1) & 0xFFFF:
             self.open.status = "closed"
             self.open.status_cycle = cycle
             self.open = None
+        if r == 0:
+            self.end_open(cycle)
 
-        def action(head):
-            if self.open is None and head.first == r:
-                return "open"
-            if head.first < r:
-                return "late"
-            if self.open is not None and head.first <= self.open.first + self.open.length - 1:
-                return "overlap"
-            return None
-
-        if self.queue:
+        # drop late and overlapping windows at the front
+        while self.queue:
             head = self.queue[0]
-            outcome = action(head)
-            if outcome == "open":
-                self.queue.pop(0)
-                head.status = "open"
-                head.epoch = release.epoch
-                head.kernel = tuple(self.kernel)
-                self.open = head
-            elif outcome is not None:
-                self.queue.pop(0)
-                self.drop(head, cycle, outcome)
-            if outcome is not None and self.queue and action(self.queue[0]) is not None:
-                self.fail(cycle, f"two queued windows act at the release of block {r}")
+            if head.first < r:
+                reason = "late"
+            elif self.open is not None and head.first <= self.open.first + self.open.length - 1:
+                reason = "overlap"
+            else:
+                break
+            self.queue.pop(0)
+            self.drop(head, cycle, reason)
+
+        # open the first window left
+        if self.open is None and self.queue and self.queue[0].first == r:
+            window = self.queue.pop(0)
+            window.status = "open"
+            window.epoch = release.epoch
+            window.kernel = tuple(self.kernel)
+            self.open = window
         if self.open is not None:
             self.open.releases.append(release)
+            self.pass_end = cycle + PASS_END_CYCLES
+
+    def kernel_held(self, cycle):
+        return self.open is not None or cycle < self.pass_end
 
     # commands
 
@@ -362,6 +371,8 @@ class CoreModel:
         if cycle < max(offered, self.last_accept + 1):
             return
         if self.payload_left:
+            if self.payload_op[0] == 0x30 and self.kernel_held(cycle):
+                return
             self.payload.append(word)
             self.payload_left -= 1
             if self.payload_left == 0:
@@ -369,15 +380,15 @@ class CoreModel:
         else:
             op = word >> 56
             if op == 0x10:
-                if len(self.queue) >= QUEUE_DEPTH:
-                    return
                 window = Window(self.window_number, word & 0xFFFF, (word >> 16) & 0x3F, cycle)
                 self.window_number = (self.window_number + 1) & 0xFFFF
                 self.windows.append(window)
-                if 1 <= window.length <= arith.MAX_WINDOW_BLOCKS:
-                    self.queue.append(window)
-                else:
+                if not 1 <= window.length <= arith.MAX_WINDOW_BLOCKS:
                     self.drop(window, cycle, "length")
+                elif len(self.queue) >= QUEUE_DEPTH:
+                    self.drop(window, cycle, "full")
+                else:
+                    self.queue.append(window)
             elif op == 0x20:
                 self.payload_op = (op, word & 0x3F)
                 self.payload_left = 4
@@ -386,7 +397,7 @@ class CoreModel:
                 if self.payload_discard:
                     self.discards.append(cycle)
             elif op == 0x30:
-                if self.open is not None:
+                if self.kernel_held(cycle):
                     return
                 self.payload_op = (op, word & 0xFF)
                 self.payload_left = 1
@@ -405,8 +416,6 @@ class CoreModel:
                 value = sum(part << (64 * i) for i, part in enumerate(self.payload))
                 self.sets[1 - self.active][address] = value
         else:
-            if self.open is not None:
-                self.fail(cycle, "kernel write completes while a window is open")
             self.kernel[address] = self.payload[0]
 
     # lanes
@@ -487,7 +496,7 @@ class CoreModel:
     def go_idle(self, cycle):
         self.group = False
         self.first_offer = None
-        self.abort_open(cycle, "aborted")
+        self.end_open(cycle)
 
     def deskew_step(self, cycle, offers):
         limit_shift = self.timing.limit_shift

@@ -609,6 +609,34 @@ def enable():
                 cycle = case.release(2, 12).cycle + 100
                 for _ in range(270):
                     case.window(3, 1, 0, expect="length", cycle=cycle)
+
+    # lanes off while five windows are offered after the idle point, the last
+    # of them to a full queue
+    cycle = case.release(3, 13).cycle + lockstep.QUIET_CYCLES + 40
+    cycle = case.at(cycle, arith.enable_command(0))
+    for first in range(2, 7):
+        case.window(4, first, 1, expect="full" if first == 6 else "ok", cycle=cycle)
+        cycle += 1
+    case.at(cycle, arith.enable_command(0b1111))
+    case.stream(ALL, case.line_at(0, cycle * CORE_PERIOD_PS) + 40, 21)
+    case.plan = None
+
+    # a window in reach ahead of three that never open
+    fresh = stimulus.random_kernel(case.rng)
+    cycle = case.release(4, 8).cycle + 40
+    case.window(4, 12, 1, cycle=cycle)
+    for first in (500, 501, 502):
+        cycle += 1
+        case.window(4, first, 1, expect="queued", cycle=cycle)
+    case.window(4, 13, 1, expect="full", cycle=cycle + 1)
+    case.at(cycle + 2, arith.kernel_command(2, fresh[2]))
+
+    # four windows that never open, and commands behind them
+    cycle = case.release(4, 14).cycle + 40
+    case.window(4, 503, 1, expect="queued", cycle=cycle)
+    case.window(4, 16, 1, expect="full", cycle=cycle + 1)
+    cycle = case.at(cycle + 2, arith.kernel_command(3, fresh[3]))
+    case.at(cycle, arith.enable_command(0b0111))
     case.description = (
         "Four streams of 14 blocks. In the middle of the first the host disables lane 1, which still "
         "finishes that stream, so the second stream runs on lanes 0, 2 and 3 with lane 1 flagged, and block 0 "
@@ -617,7 +645,15 @@ def enable():
         "All lanes are enabled in the third stream and take part in the fourth. Every enable change is made "
         "well away from a stream start. Window commands of length 0 and 43 are sent in the third stream. "
         "Each takes a window number and is counted as dropped in the next header. Before the fourth stream "
-        "270 more of them saturate the next header's dropped count at 255.")
+        "270 more of them saturate the next header's dropped count at 255. After the fourth stream the host "
+        "disables every lane, sends window commands of length 1 for blocks 2 to 6 back to back and enables "
+        "every lane again, so the fifth window command finds four windows queued, is dropped at once and "
+        "is counted in the header of the window on block 2, and the enable behind it is taken and starts a "
+        "fifth stream of 21 blocks. In that stream the queue is filled again by a window on block 12 with "
+        "three on blocks 500 to 502, which the stream never reaches, and later by one on block 503, and each "
+        "time a window command that meets the full queue is dropped while the kernel write and the lane "
+        "enable behind it are taken at once, so the window on block 12 uses the new kernel word 2 and its "
+        "header counts one dropped window.")
     return case
 
 
@@ -632,7 +668,7 @@ def swap():
     spare = stimulus.random_coefficients(case.rng)
     cycle = case.at(cycle, arith.coefficient_command(7, arith.coefficient_words(spare)[7]))
     case.at(cycle, arith.enable_command(0b1111))
-    case.stream(ALL, 125, 60)
+    end = case.stream(ALL, 125, 60)
 
     def after(block, cycles=30):
         return case.release(0, block).cycle + cycles
@@ -660,6 +696,26 @@ def swap():
     latest = case.release(0, 55).cycle - max(abs(t.command_shift) for t in lockstep.VARIANTS) - 1
     cycle = case.filler(cycle, latest - cycle)
     case.window(0, 55, 3, cycle=cycle)
+
+    # one-block windows in a second stream, some of them late when they reach
+    # the front of the queue
+    case.stream(ALL, end + GAP_LINES, 33)
+    case.plan = None
+
+    def late(block, firsts, expect):
+        cycle = case.release(1, block).cycle + 26
+        for first, planned in zip(firsts, expect):
+            case.window(1, first, 1, expect=planned, cycle=cycle)
+            cycle += 1
+
+    late(10, (10, 11, 12, 13), ("late", "ok", "ok", "ok"))
+    late(11, (14, 15), ("ok", "ok"))
+    late(13, (20, 25), ("ok", "ok"))
+
+    # three and then four late windows at the front at one release
+    late(26, (21, 22, 23, 27), ("late", "late", "late", "ok"))
+    late(28, (25, 26, 27, 28), ("late",) * 4)
+    late(29, (31,), ("ok",))
     case.description = (
         "Start-up order: the lanes are disabled and send a first stream that is ignored, the host loads a "
         "set and the kernel, sends a swap for block 0 and then one write of the next set, which is "
@@ -675,7 +731,12 @@ def swap():
         "write is discarded. Its last payload word follows just after the release of block 54, while the "
         "matrix pass of block 53 still reads the set that has just become the shadow. A discarded write "
         "does not wait for that pass, so a window command for block 55, sent behind it after words of "
-        "unknown operations that are consumed and ignored, arrives in time.")
+        "unknown operations that are consumed and ignored, arrives in time. The lanes then restart into a "
+        "second stream of 33 blocks with windows of one block, each sent 26 cycles after a release, and at "
+        "the releases of blocks 11, 27 and 29 one, three and four windows that are late at the front of the "
+        "queue are dropped together, while the window behind the first two groups opens at the same "
+        "release. The windows on blocks 11 to 15, 20, 25, 27 and 31 all come out, and the headers of those "
+        "on blocks 11, 27 and 31 count one, three and four dropped windows.")
     return case
 
 
@@ -706,19 +767,26 @@ def backpressure():
     ready = case.setup()
     case.stream(ALL, FIRST_LINE, 62)
     lengths = [1, 1, 1, 2, 1, 1, 3, 1, 1, 1, 4, 1, 2, 1, 1, 1, 1, 6, 1, 1, 2, 1, 1, 1, 1, 3, 1, 1, 1, 1]
+    lead = 3
+
+    def paced(first, length):
+        cycle = ready + 10 if first < lead else case.release(0, first - lead).cycle + 40
+        case.window(0, first, length, cycle=cycle)
+
     first = 0
     for index, length in enumerate(lengths):
-        case.window(0, first, length, cycle=ready + 10)
+        paced(first, length)
         first += length + (1 if index % 7 == 6 else 0)
     # the last window comes when the fifo has long drained, so its header
     # always arrives and counts every window dropped before it
-    case.window(0, first + 7, 2, cycle=ready + 10)
+    paced(first + 7, 2)
     case.backpressure = (200, 400, case.release(0, 0).cycle + 60)
     case.description = (
         f"One stream of 62 blocks carries {len(lengths)} short windows, mostly back to back, and a last "
-        f"window of 2 blocks that starts 7 blocks after them. All window "
-        f"commands are offered at once after the setup, so the queue of four fills and cmd_ready stays low "
-        f"until each window opens. res_ready is "
+        f"window of 2 blocks that starts 7 blocks after them. Each window command is sent after the release "
+        f"of the block {lead} blocks before the window's first block, or after the setup for a window that "
+        f"starts in the first {lead} blocks, so the queue never holds more than {lead} windows and none is "
+        f"dropped for want of room. res_ready is "
         f"low for 200 of every 400 core cycles. Windows meet the low phase at every point, so the stall "
         f"that a window sees ranges from a few cycles to the full 200, and a window whose first result "
         f"finds the result FIFO still holding its predecessor is dropped whole. A window is marked as "
@@ -744,7 +812,7 @@ def silent_lane():
 
     end = case.stream((0, 1, 2), FIRST_LINE, 25)
     second = end + GAP_LINES
-    case.stream(ALL, second, 25)
+    third = case.stream(ALL, second, 25) + GAP_LINES
     for level, first, last in ((32767, 5, 9), (-32768, 12, 15)):
         constant = arith.samples_word((level, level), (level, level))
         for n in ALL:
@@ -754,6 +822,18 @@ def silent_lane():
         case.window(0, first, length, 8)
     for first, length in ((0, 3), (3, 9), (14, 6)):
         case.window(1, first, length)
+
+    # lane 3 ends its third stream after block 8, so deskew rule 2 holds
+    # block 9 while a kernel write waits behind the windows on blocks 8 and 9
+    case.stream((0, 1, 2), third, 22)
+    case.stream((3,), third, 9)
+    case.plan = None
+    cycle = case.release(2, 8).cycle - 70
+    case.window(2, 8, 1, cycle=cycle)
+    case.window(2, 9, 1, 8, cycle=cycle + 1)
+    fresh = stimulus.random_kernel(case.rng)
+    case.at(case.release(2, 8).cycle + 60, arith.kernel_command(2, fresh[2]))
+    case.window(2, 15, 2, 8)
     case.description = (
         "All lanes are enabled, but lane 3 sends nothing in the first stream. Lanes 0 to 2 offer block 0 "
         "and are released without lane 3 after 128 cycles, holding about 32 words each. Later blocks follow "
@@ -764,7 +844,12 @@ def silent_lane():
         "12 to 15. In bin 0 all four terms of lane 1 are (32767, -32768) and those of lane 2 are (32767, "
         "32767), so the four products add in phase and the matrix saturates the I part of lane 1's bin and "
         "the Q part of lane 2's to the 24-bit limits, positive in blocks 6 to 9 and negative in blocks 13 "
-        "to 15. The edge lanes have three terms and stay below the limit.")
+        "to 15. The edge lanes have three terms and stay below the limit. In a third stream lane 3's "
+        "stream ends after block 8, so deskew rule 2 releases block 9 to lanes 0 to 2 about 230 cycles "
+        "after block 8, and that release closes a window on block 8 and opens one on block 9, both queued "
+        "beforehand. Kernel word 2, written 60 cycles after the release of block 8, waits until the window "
+        "on block 9 has closed and the matrix pass of block 9 has ended, so both windows use the old word "
+        "and a window over blocks 15 and 16 uses the new one, and lane 3's flag is set from block 9 on.")
     return case
 
 

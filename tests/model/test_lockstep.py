@@ -263,6 +263,104 @@ class WindowTest(unittest.TestCase):
         self.assertEqual(windows[1].kernel[0], 0x7FFF)
         self.assertGreater(windows[1].accepted, releases[5].cycle)
 
+    def test_full_queue_drops_window_command_at_once(self):
+        bench = Bench(seed=5)
+        bench.setup()
+        bench.at(30, arith.enable_command(0))
+        bench.at(30, [arith.window_command(first, 1) for first in range(2, 7)])
+        bench.at(30, arith.enable_command(0b1111))
+        bench.stream(range(4), FIRST_LINE, 16 + 12 * 9)
+        model = bench.run(3000)
+        self.assertEqual([(w.first, w.status) for w in model.windows],
+                         [(2, "closed"), (3, "closed"), (4, "closed"), (5, "closed"), (6, "full")])
+        self.assertEqual(model.windows[4].status_cycle, model.windows[4].accepted)
+        self.assertEqual(model.enable, 0b1111)
+        self.assertEqual(model.releases[0].participants, {0, 1, 2, 3})
+        expected = lockstep.expected_windows(model)
+        self.assertEqual([e.number for e in expected], [0, 1, 2, 3])
+        self.assertEqual([e.header >> 48 & 0xFF for e in expected], [1, 0, 0, 0])
+
+    def test_unreachable_windows_leave_command_stream_running(self):
+        bench = self.bench()
+        releases = bench.run(3500).releases
+        cycle = releases[2].cycle + 30
+        bench.at(cycle, [arith.window_command(500 + k, 1) for k in range(4)])
+        bench.at(cycle, arith.window_command(6, 1))
+        bench.at(cycle, arith.kernel_command(0, 0x7FFF))
+        bench.at(cycle, arith.enable_command(0b0111))
+        model = bench.run(3500)
+        self.assertEqual([w.status for w in model.windows], ["queued"] * 4 + ["full"])
+        self.assertEqual(model.kernel[0], 0x7FFF)
+        self.assertEqual(model.enable, 0b0111)
+        self.assertEqual(model.commands, [])
+
+    def test_late_windows_at_front_go_at_one_release(self):
+        bench = self.bench()
+        releases = bench.run(3500).releases
+        bench.at(releases[4].cycle + 30, [arith.window_command(first, 1) for first in (3, 4, 5, 6)])
+        bench.at(releases[5].cycle + 30, [arith.window_command(first, 1) for first in (7, 8)])
+        model = bench.run(3500)
+        self.assertEqual([(w.first, w.status) for w in model.windows],
+                         [(3, "late"), (4, "late"), (5, "closed"), (6, "closed"), (7, "closed"), (8, "closed")])
+        self.assertEqual({w.status_cycle for w in model.windows[:2]}, {releases[5].cycle})
+        self.assertEqual(model.windows[2].releases[0].cycle, releases[5].cycle)
+        expected = lockstep.expected_windows(model)
+        self.assertEqual([e.header >> 16 & 0xFFFF for e in expected], [5, 6, 7, 8])
+        self.assertEqual([e.header >> 48 & 0xFF for e in expected], [2, 0, 0, 0])
+
+    def test_overlapping_windows_go_at_one_release(self):
+        bench = self.bench()
+        releases = bench.run(3500).releases
+        cycle = releases[5].cycle - 60
+        bench.at(cycle, [arith.window_command(5, 3), arith.window_command(6, 1),
+                         arith.window_command(7, 2), arith.window_command(8, 1)])
+        model = bench.run(3500)
+        self.assertEqual([(w.first, w.status) for w in model.windows],
+                         [(5, "closed"), (6, "overlap"), (7, "overlap"), (8, "closed")])
+        self.assertEqual({w.status_cycle for w in model.windows[1:3]}, {releases[6].cycle})
+        self.assertEqual(model.windows[3].releases[0].cycle, releases[8].cycle)
+
+    def test_kernel_write_waits_for_window_after_late_release(self):
+        bench = Bench(seed=6)
+        bench.setup()
+        bench.stream((0, 1, 2), FIRST_LINE, 16 + 12 * 17)
+        bench.stream((3,), FIRST_LINE, 16 + 12 * 8)
+        block = {r.block: r for r in bench.run(4000).releases}
+        bench.at(block[8].cycle - 60, [arith.window_command(8, 1), arith.window_command(9, 1)])
+        bench.at(block[8].cycle + 60, arith.kernel_command(2, 0x1234))
+        bench.at(block[8].cycle + 62, arith.window_command(14, 1))
+        model = bench.run(4000)
+        block = {r.block: r for r in model.releases}
+        self.assertGreater(block[9].cycle - block[8].cycle, lockstep.LIMIT_RUN_CYCLES)
+        self.assertEqual(block[9].participants, {0, 1, 2})
+        windows = {w.first: w for w in model.windows}
+        self.assertEqual([windows[first].status for first in (8, 9, 14)], ["closed"] * 3)
+        self.assertEqual(windows[8].kernel[2], bench.kernel[2])
+        self.assertEqual(windows[9].kernel[2], bench.kernel[2])
+        self.assertEqual(windows[14].kernel[2], 0x1234)
+
+        # block 10 follows at the release spacing, so the pass of block 9
+        # is what holds the write after the window on block 9 closes
+        pass_end = block[9].cycle + 80 + 2 * arith.BINS
+        self.assertLess(block[10].cycle, pass_end)
+        self.assertGreaterEqual(windows[14].accepted, pass_end)
+
+    def test_window_ended_before_idle_comes_out(self):
+        bench = Bench(seed=7)
+        bench.setup()
+        bench.stream(range(4), FIRST_LINE, 16 + 12 * 6)
+        releases = bench.run(3000).releases
+        bench.at(releases[5].cycle - 60, arith.window_command(5, 2))
+        bench.at(releases[6].cycle + 30, arith.kernel_command(0, 0x7FFF))
+        bench.at(releases[6].cycle + 32, arith.window_command(0, 1))
+        model = bench.run(3000)
+        quiet = [e for e in model.exits if e[2] == "quiet"]
+        self.assertEqual(len(quiet), 4)
+        self.assertEqual([(w.status, w.status_cycle) for w in model.windows[:1]], [("closed", quiet[0][0])])
+        self.assertGreater(model.windows[1].accepted, quiet[0][0])
+        expected = lockstep.expected_windows(model)
+        self.assertEqual([(e.number, e.header >> 16 & 0xFFFF) for e in expected], [(0, 5)])
+
     def test_timing_sensitive_window_is_refused(self):
         bench = self.bench()
         releases = bench.run(3500).releases
