@@ -7,7 +7,6 @@ module rxc_command
   input  logic [63:0]      cmd_data,
   input  logic             cmd_valid,
   output logic             cmd_ready,
-  input  logic             queue_full,
   input  logic             kernel_busy,
   input  logic             shadow_busy,
   input  logic             released,
@@ -48,7 +47,6 @@ module rxc_command
   logic        head_valid;
   logic [7:0]  op;
   logic        expect_command;
-  logic        stall_window;
   logic        stall_kernel;
   logic        stall_coef;
   logic        take;
@@ -84,11 +82,10 @@ module rxc_command
   assign head_valid = held_q != '0;
   assign op = entry[read_index_q][63:56];
   assign expect_command = payload_left_q == '0;
-  assign stall_window = expect_command && op == OP_WINDOW && queue_full;
   assign stall_kernel = kernel_busy && (expect_command ? op == OP_KERNEL
                                                       : payload_left_q == 3'd1 && !payload_coef_q);
   assign stall_coef = shadow_busy && payload_left_q == 3'd1 && payload_coef_q && !discarding_q;
-  assign take = head_valid && !stall_window && !stall_kernel && !stall_coef;
+  assign take = head_valid && !stall_kernel && !stall_coef;
   assign held_next = held_q + 2'(transfer) - 2'(take);
 
   always_ff @(posedge clk) begin

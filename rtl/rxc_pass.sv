@@ -13,7 +13,7 @@ module rxc_pass
   input  logic [1:0]            write_slot,
   input  logic [LANES-1:0][2:0] slot_valid,
   input  logic                  active_set,
-  input  logic                  window_open,
+  input  logic                  window_held,
   output logic                  kernel_busy,
   output logic                  shadow_busy,
   output logic                  ct_read,
@@ -180,7 +180,7 @@ module rxc_pass
   assign mx_emit = record_q.emit;
 
   // busy for the command decoder
-  assign kernel_busy = window_open || (pending_valid_q && pending_q.integrate)
+  assign kernel_busy = window_held || (pending_valid_q && pending_q.integrate)
                        || (active_q && record_q.integrate);
   assign shadow_busy = (pending_valid_q && pending_q.set != active_set)
                        || (active_q && record_q.set != active_set);

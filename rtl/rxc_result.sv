@@ -14,7 +14,7 @@ module rxc_result
   input  logic [LANES-1:0]       header_lanes,
   input  logic                   header_set,
   input  logic                   header_mixed,
-  input  logic [1:0]             windows_dropped,
+  input  logic [2:0]             windows_dropped,
   input  logic                   write_discarded,
   output logic [63:0]            res_data,
   output logic                   res_valid,
@@ -69,7 +69,7 @@ module rxc_result
   logic        push;
   logic        push_header;
   logic [63:0] push_data;
-  logic [2:0]  dropped_now;
+  logic [3:0]  dropped_now;
   logic [8:0]  dropped_sum;
   logic        load;
   logic        header_next;
@@ -155,7 +155,7 @@ module rxc_result
   end
 
   // dropped windows and discarded writes, taken by the header
-  assign dropped_now = 3'(windows_dropped) + 3'(merge_drop);
+  assign dropped_now = 4'(windows_dropped) + 4'(merge_drop);
   assign dropped_sum = 9'(dropped_q) + 9'(dropped_now);
 
   always_ff @(posedge clk) begin

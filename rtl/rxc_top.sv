@@ -66,7 +66,6 @@ module rxc_top
   logic [15:0]            block;
   logic                   went_idle;
 
-  logic                   queue_full;
   logic                   kernel_busy;
   logic                   shadow_busy;
   logic                   window_push;
@@ -85,11 +84,11 @@ module rxc_top
   logic                   block_clear;
   logic                   block_emit;
   logic [7:0]             kernel_base;
-  logic                   window_open;
+  logic                   window_held;
   logic [15:0]            info_number;
   logic [15:0]            info_first;
   logic [5:0]             info_length;
-  logic [1:0]             windows_dropped;
+  logic [2:0]             windows_dropped;
 
   logic                   block_set;
   logic                   active_set;
@@ -305,7 +304,6 @@ module rxc_top
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
-    .queue_full(queue_full),
     .kernel_busy(kernel_busy),
     .shadow_busy(shadow_busy),
     .released(released),
@@ -330,7 +328,6 @@ module rxc_top
     .window_push(window_push),
     .window_first(window_first),
     .window_length(window_length),
-    .queue_full(queue_full),
     .released(released),
     .released_first(released_first),
     .block(block),
@@ -339,7 +336,7 @@ module rxc_top
     .block_clear(block_clear),
     .block_emit(block_emit),
     .kernel_base(kernel_base),
-    .window_open(window_open),
+    .window_held(window_held),
     .info_number(info_number),
     .info_first(info_first),
     .info_length(info_length),
@@ -359,7 +356,7 @@ module rxc_top
     .write_slot(write_slot),
     .slot_valid(slot_valid),
     .active_set(active_set),
-    .window_open(window_open),
+    .window_held(window_held),
     .kernel_busy(kernel_busy),
     .shadow_busy(shadow_busy),
     .ct_read(ct_read),
