@@ -56,12 +56,6 @@ module rxc_window
   logic [2:0]  pop;
   logic [1:0]  tail;
 
-  // queue, in order from its first window
-  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    assign slot[i] = entry_q[head_q + 2'(i)];
-    assign slot_valid[i] = count_q > 3'(i);
-  end
-
   // a window command that is too long or short, or that finds four windows
   // queued, is dropped at once; every one is numbered
   assign length_ok = window_length != '0 && window_length <= 6'(MAX_WINDOW_BLOCKS);
@@ -79,8 +73,13 @@ module rxc_window
   assign continuing = released && open_q && !released_first;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_rule
+    entry_t here;
+
+    assign here = entry_q[head_q + 2'(i)];
+    assign slot[i] = here;
+    assign slot_valid[i] = count_q > 3'(i);
     assign stale[i] = slot_valid[i]
-                      && (slot[i].first < block || (continuing && slot[i].first <= last_q));
+                      && (here.first < block || (continuing && here.first <= last_q));
     if (i == 0) begin : g_first
       assign front_stale[i] = stale[i];
       assign at_front[i] = slot_valid[i] && !stale[i];
@@ -88,7 +87,7 @@ module rxc_window
       assign front_stale[i] = front_stale[i-1] && stale[i];
       assign at_front[i] = front_stale[i-1] && slot_valid[i] && !stale[i];
     end
-    assign starts_here[i] = slot[i].first == block;
+    assign starts_here[i] = here.first == block;
   end
 
   always_comb begin
