@@ -463,8 +463,9 @@ aborted. At each release of block ``r`` the rules apply in this order:
 4. If no window is open and the queue's first window now starts at ``r``,
    it opens.
 
-Dropped windows are counted in the next header. A queued window is kept across a stream
-restart and is matched against the new stream's block numbers.
+Dropped windows are counted in the next header. A queued window is kept
+across a stream restart and is matched against the new stream's block
+numbers.
 
 Coefficient sets
 ~~~~~~~~~~~~~~~~
@@ -491,8 +492,8 @@ the release that closes the window (rule 1 of Window commands) or until the
 group goes idle, and until the matrix pass of the window's last block has
 ended. A window therefore sees the kernel as it was when its first block was
 released, and integration reads always win the kernel memory's single port.
-With back-to-back windows a kernel write waits until the windows end. The kernel's
-contents are undefined after core reset.
+With back-to-back windows a kernel write waits until the windows end. The
+kernel's contents are undefined after core reset.
 
 Lane enable
 ~~~~~~~~~~~

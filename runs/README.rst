@@ -635,6 +635,18 @@ memories' typical-only views, so they are estimates.
      - 64,572
      - 9,036.1
      - ``make-signoff-9.rst``
+   * - make-signoff-10
+     - rxc_lane, rxc_top
+     - ec01dd4
+     - ``make signoff`` on a new machine from an empty build, current RTL: partition rebuilt with the same databases and signed off again (SIGNOFF PASS, figures of signoff-lane-5, bench with the new cases); the top's flow started on the new RTL (placement -20.9 ps); see the record for how far it ran
+     - +3.0
+     - 0.0
+     - +17.6 / +4.9
+     - 
+     - 0
+     - 64,572
+     - 9,036.1
+     - ``make-signoff-10.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -20,16 +20,21 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-Both levels give **SIGNOFF PASS**: the partition in run signoff-lane-5
-and the top in run signoff-top-9 (30 checks passed, none failed or open),
-on the layout of the flat-timing ECO round (run top-eco-flat-2). The
-project's own checks pass on it as well, flat timing across the levels
-included, and `signoff/pending` is empty. `make signoff` from a clean
-checkout has run through the top's route to GDS and its ECO and
-threshold-voltage rounds, with the same databases as the main build, but
-not yet to its end (runs make-signoff-8 and make-signoff-9; see the open
-items).
-The RTL is frozen (see below).
+The top's RTL changed at commit e5f3c7a (with ec01dd4) to mend three defects
+of its command path, after its layout had been signed off (see RTL freeze).
+The top is not yet signed off on the current RTL. `make signoff` on it (run
+make-signoff-10, on a clean clone; see the open items) has been started,
+and until its counted run the top's figures below are those of the layout
+of the RTL before the change, at commit 58120e1. All twelve bench runs pass
+at both levels on the current RTL (`make bench-top`, `make bench-lane`),
+with 100% of lines and branches covered.
+
+On the RTL of commit 58120e1, both levels gave **SIGNOFF PASS**: the
+partition in run signoff-lane-5 and the top in run signoff-top-9 (30
+checks passed, none failed or open), on the layout of the flat-timing ECO
+round (run top-eco-flat-2). The project's own checks passed on it as well,
+flat timing across the levels included, and `signoff/pending` is empty.
+The partition's RTL has not changed since.
 
 The partition `rxc_lane` is routed, filled and streamed to GDS, and its
 whole `signoff run` in both modes gives **SIGNOFF PASS** (run
@@ -139,9 +144,17 @@ typical-only views, so they are estimates.
 
 ## RTL freeze
 
-The RTL is frozen from commit 1e78595 on. No RTL file changed in the runs
-recorded here. A later change to `rtl/` needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The RTL was frozen from commit 1e78595 on. Commit e5f3c7a changed the top's
+command path (`rxc_window`, `rxc_command`, `rxc_pass` and the dropped-window
+count in `rxc_result`), because three bench cases failed on it: the fifth
+stream of `enable` (four queued windows that no release reaches stopped the
+command stream), the third stream of `silent_lane` (a kernel write slipped
+between back-to-back windows whose releases lay far apart) and the second
+stream of `swap` (a late window at the queue's front made the windows behind
+it late). Commit ec01dd4 restated one rule of `rxc_window` so that Icarus
+elaborates it, with the same logic. No partition file changed. A later change
+to `rtl/` needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Open items
 
@@ -204,35 +217,24 @@ review finding or a failing test, named in its commit.
   calls.
 - Detailed routing of the top runs on 14 threads (8,766 s on run
   top-route-11).
-- `make signoff` from a clean checkout has not yet run to its end. It
-  takes longer than a working session here (about 16 hours before commit
-  fcc14e0), so it is built to resume: from commit e646c3e on, every flow
-  stage and sign-off run whose inputs have not changed is skipped, and
-  each layout's final stage, GDS and partition views are kept per digest
-  and restored (`flow/common/run_when_changed.sh`). Run make-signoff-8
-  (commit e397411, on a clean clone with its own build folder;
-  `runs/make-signoff-8.rst`) passed the partition again (SIGNOFF PASS,
-  the figures of run signoff-lane-5) and took the top to GDS: its global
-  route, shift hold stage and detailed route databases are byte for byte
-  those of the main build's run top-route-11, and its final stage reads
-  the same -74.7 ps; the run that feeds the top's ECO round read func
-  setup -74.7 ps and shift hold -20.5 ps, as run signoff-top-4 had. Run
-  make-signoff-9 (commit c91737e, the same clone; `runs/make-signoff-9.rst`)
-  resumed it: the ECO round's repair sessions and route (7,908 s on 14
-  threads) and the threshold-voltage round wrote databases byte for byte
-  those of the main build, the runs feeding the next rounds read what runs
-  signoff-top-5 (-16.0 ps, -3.1 ps) and signoff-top-7 (+5.4 ps, +2.5 ps)
-  had read, and the flat-timing round chose the same moves and repeaters
-  as run top-eco-flat-2. It was stopped a minute
-  into that round's route; the route, the final stage, the top's counted run
-  and the own checks remain, and the next start resumes there.
-  On the way, the chain's run that feeds the
-  flat-timing round was found to leave out the netlist that the round
-  reads (a slack and clocks run exports none); it now adds the
-  parasitics check (commit a5c7dab). The top's steps of the signed-off
-  layout ran one by one in the main build folder (runs top-route-11,
-  top-eco-1, top-eco-vt-1, top-eco-flat-2 and the sign-off runs named
-  above), not as one `make signoff`.
+- The top is not signed off on the current RTL. `make signoff` from a
+  clean checkout takes longer than a working session here (about 16 hours
+  on the former layout), so it resumes where it was stopped: every flow
+  stage and sign-off run whose inputs have not changed is skipped, and each
+  layout's final stage, GDS and partition views are kept per digest and
+  restored (`flow/common/run_when_changed.sh`). On the RTL of commit
+  58120e1, runs make-signoff-8 and make-signoff-9 (`runs/make-signoff-8.rst`,
+  `runs/make-signoff-9.rst`) took it on a clean clone through the top's ECO
+  and threshold-voltage rounds, with databases byte for byte those of the
+  main build, but not to its end; the signed-off layout's steps ran one by
+  one in the main build folder (runs top-route-11, top-eco-1, top-eco-vt-1,
+  top-eco-flat-2 and the sign-off runs named above). Run make-signoff-10
+  (`runs/make-signoff-10.rst`) runs it on the current RTL on a new clean
+  clone.
+- `flow/rxc_top/retired/` keeps the ECO route's list of nets by name on the
+  former layout (DRT-1231 on run top-route-11's ECO round). No step reads it
+  now; it is the list that `flow/rxc_top/eco_route_nets.txt` held at commit
+  58120e1, where it runs.
 - The partition's IR drop (0.495%) is just inside its 0.5% limit; its grid has
   one M6 pair a band period. The top's drop is 1.87% against 2.0% (run
   signoff-top-7).
