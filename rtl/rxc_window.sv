@@ -30,7 +30,7 @@ module rxc_window
     logic [5:0]  length;
   } entry_t;
 
-  entry_t      entry_q [DEPTH];
+  entry_t [DEPTH-1:0] entry_q;
   logic [1:0]  head_q;
   logic [2:0]  count_q;
   logic [15:0] number_q;
@@ -39,7 +39,9 @@ module rxc_window
   logic [15:0] last_q;
   logic [7:0]  base_q;
 
-  entry_t      slot [DEPTH];
+  logic [DEPTH-1:0] behind;
+  logic [DEPTH-1:0] starts;
+  logic [DEPTH-1:0] chosen;
   logic [DEPTH-1:0] slot_valid;
   logic [DEPTH-1:0] stale;
   logic [DEPTH-1:0] front_stale;
@@ -72,14 +74,23 @@ module rxc_window
   assign abort = open_q && ((released && released_first) || went_idle);
   assign continuing = released && open_q && !released_first;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_rule
-    entry_t here;
+  // The comparisons run on the stored entries, and only their one-bit
+  // results are put in queue order, to keep the head pointer off the wide
+  // compare inputs.
+  for (genvar j = 0; j < DEPTH; j++) begin : g_entry
+    assign behind[j] = entry_q[j].first < block
+                       || (continuing && entry_q[j].first <= last_q);
+    assign starts[j] = entry_q[j].first == block;
+    assign chosen[j] = at_front[2'(j) - head_q];
+  end
 
-    assign here = entry_q[head_q + 2'(i)];
-    assign slot[i] = here;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_rule
+    logic [1:0] index;
+
+    assign index = head_q + 2'(i);
     assign slot_valid[i] = count_q > 3'(i);
-    assign stale[i] = slot_valid[i]
-                      && (here.first < block || (continuing && here.first <= last_q));
+    assign stale[i] = slot_valid[i] && behind[index];
+    assign starts_here[i] = starts[index];
     if (i == 0) begin : g_first
       assign front_stale[i] = stale[i];
       assign at_front[i] = slot_valid[i] && !stale[i];
@@ -87,14 +98,13 @@ module rxc_window
       assign front_stale[i] = front_stale[i-1] && stale[i];
       assign at_front[i] = front_stale[i-1] && slot_valid[i] && !stale[i];
     end
-    assign starts_here[i] = here.first == block;
   end
 
   always_comb begin
     candidate = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (at_front[i]) begin
-        candidate = slot[i];
+    for (int j = 0; j < DEPTH; j++) begin
+      if (chosen[j]) begin
+        candidate = entry_q[j];
       end
     end
   end
