@@ -124,12 +124,14 @@ if {$step eq "route"} {
   }
   set_asap7_dont_use
   set_asap7_wire_rc
-  read_sdc_strictly $top_flow/$step.sdc
-  set_routing_layers -signal M2-M7 -clock M4-M7
-
+  # The parasitics come before the constraints, as in sign-off's session: the
+  # port budgets count from a register chosen by the clock arrivals when the
+  # constraints are read.
   foreach corner $corners {
     read_spef -corner $corner $::env(TOP_ECO_PARASITICS)/[dict get {slow SS typical TT fast FF} $corner].spef
   }
+  read_sdc_strictly $top_flow/$step.sdc
+  set_routing_layers -signal M2-M7 -clock M4-M7
 
   set report $top_build/$output.rpt
   close [open $report w]

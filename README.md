@@ -60,8 +60,8 @@ parasitics:
   top-eco-vt-1) changes only cells' threshold voltage, which the kit
   draws with the same outline, pins and obstructions, so no wire moves and
   no route follows. Its sessions read one mode and one corner with the
-  parasitics before the constraints, as sign-off does. The ECO round reads
-  the constraints first; a session in that order on run top-eco-1's
+  parasitics before the constraints, as sign-off does. The ECO round of
+  run top-eco-1 read the constraints first; a session in that order on its
   layout counted the port budgets from another register and read the
   `cmd_valid` paths 8 ps better than sign-off. It
   swapped 15 cells in two rounds, three of them the buffers that drive the
@@ -195,10 +195,10 @@ named in its commit.
   gate are untimed there when SE is held at 1; they read the kit's view
   through `flow/common/views.tcl`, which every stage of both levels reads.
   The ECO rounds read a copy without the gate's falling-arc condition, as
-  sign-off does. `eco.tcl` reads the constraints before the parasitics, so
-  its port budgets count from another register than sign-off's (the
-  threshold-voltage round and the final report read them in sign-off's
-  order); changing it reruns the ECO round.
+  sign-off does. Every ECO round reads the parasitics before the
+  constraints, as sign-off does, since commit 9f1c0de; run top-eco-1's
+  round read them the other way round, so its port budgets counted from
+  another register than sign-off's.
 - The clock tree hangs 23 registers on a branch buffer (clock slew 79.9 ps
   at the typical corner against 60 ps on run signoff-top-4), and on run
   top-route-9 one register; the ECO round splits such nets (sign-off's
