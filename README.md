@@ -196,7 +196,7 @@ named in its commit.
   through `flow/common/views.tcl`, which every stage of both levels reads.
   The ECO rounds read a copy without the gate's falling-arc condition, as
   sign-off does. Every ECO round reads the parasitics before the
-  constraints, as sign-off does, since commit 9f1c0de; run top-eco-1's
+  constraints, as sign-off does, since commit c1cc0b7; run top-eco-1's
   round read them the other way round, so its port budgets counted from
   another register than sign-off's.
 - The clock tree hangs 23 registers on a branch buffer (clock slew 79.9 ps
