@@ -90,8 +90,19 @@ puts $file "\nbefore hold repair: $before"
 puts $file "after hold repair:  $after"
 close $file
 write_timing_report $report "shift, after global route and hold repair" 10
-if {[scene_slack slow min] < 0 || [scene_slack fast min] < 0} {
+# A miss of up to 15 ps is left to the ECO round's shift steps, which repair
+# on sign-off's parasitics, since the estimate moves that much by itself: on
+# run make-signoff-10 the repair left -7.3 ps at the fast corner from
+# res_ready into u_result.header_sent_q on its incremental global route, on
+# nets that func setup holds, where a fresh global route of the same
+# database read +7.9 ps; on run top-route-11 detailed routing took the fast
+# corner's shift hold from +2.9 ps to -11.4 ps.
+set tolerance -15.0
+if {[scene_slack slow min] < $tolerance || [scene_slack fast min] < $tolerance} {
   write_db $top_build/5_2_grt_shift_failed.odb
   error "shift: hold still missed after repair"
+}
+if {[scene_slack slow min] < 0 || [scene_slack fast min] < 0} {
+  puts "shift: hold missed by less than [expr {-$tolerance}] ps, left to the ECO round"
 }
 write_db $top_build/5_2_grt_shift.odb
