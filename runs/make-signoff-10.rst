@@ -55,10 +55,11 @@ the figures of run signoff-lane-5 in about 13 minutes::
 The top
 -------
 
-The top's synthesis on the current RTL gives 17,214 cells in its flat
-netlist. The window queue (``u_window``) maps to 2,193 cells; it now
-compares the released block with all four queued windows at once. Its
-placement (856 s) reads::
+First start, commit ec01dd4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's synthesis gave 17,214 cells in its flat netlist, the window queue
+(``u_window``) 2,193 of them. Its placement (856 s) read::
 
    setup slow: WNS -20.9 ps, TNS -66.6 ps
    hold (ideal clocks) slow: WNS 21.2 ps, fast: WNS -42.7 ps
@@ -66,8 +67,70 @@ placement (856 s) reads::
       -3.6   29  u_window.head_q[0]$_SDFF_PN0_ -> u_window.last_q[14]$_DFFE_PP_/D
       -1.8   28  u_window.head_q[0]$_SDFF_PN0_ -> u_result.dropped_q[3]$_SDFF_PN0_/D
 
-The worst paths still run from ``u_pass`` into the partitions' ``mx_a``
-pins, as on the former layout. Behind them come the window queue's release
-rule, from the queue's head pointer through the four comparisons to the
-open window's last block and the dropped-window count, with 28 to 33 logic
-levels.
+and its clock tree stage (758 s), after repair::
+
+   slow  setup WNS -37.7 ps, TNS -368.1 ps  hold WNS 18.7 ps, TNS 0.0 ps
+   fast  setup WNS 181.2 ps, TNS 0.0 ps  hold WNS 7.2 ps, TNS 0.0 ps
+     -37.7   28  u_window.head_q[0]$_SDFF_PN0_ -> u_result.dropped_q[5]$_SDFF_PP0_/D
+      -9.3   14  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane2/mx_a[29]
+      -9.1   30  u_window.head_q[0]$_SDFF_PN0_ -> u_window.last_q[14]$_DFFE_PP_/D
+
+The window queue's release rule, which now compares the released block with all
+four queued windows, led: its head pointer reached the compare inputs
+through the 38-bit rotation of the queue, an XOR and a buffer tree, 178 ps
+from its clock pin to the first compare gate. Commit a18a650 compares the
+stored entries directly and puts only the four one-bit results in queue
+order, with the same logic (the bench, its mutants and the four-state reset
+check pass on it). The global route stage had read -149.3 ps before its
+repair, on the ``mx_a`` and ``mx_b`` paths as on the former layout, when
+the run was stopped for that change.
+
+Second start, commit a18a650
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started again on commit a18a650. The partition's
+steps were up to date.
+Synthesis gives 16,219 cells in the flat netlist, ``u_window`` 1,549 of them
+(2,193 at the first start). Placement (744 s) reads::
+
+   setup slow: WNS -1.8 ps, TNS -3.3 ps
+   hold (ideal clocks) slow: WNS 20.9 ps, fast: WNS -42.7 ps
+   cells 18937 (taps 10105 apart): flops 4689 (scan 4687), buffers 4044, inverters 1914
+     -1.8   25  u_window.last_q[9]$_DFFE_PP_ -> u_result.dropped_q[3]$_SDFF_PN0_/D
+     -1.3   16  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane2/mx_a[32]
+
+The window queue's paths now start at the open window's last block
+(``last_q``), which the overlap compare reads, and no longer at the head
+pointer.
+
+The clock tree stage (589 s) ends at func setup -77.9 ps (slow), led by
+``u_pass.current_slot[1]`` into partition 0's ``mx_b`` pins, and global
+route with its repair (1,225 s, ``ROUTE_ANYWAY=1``) at::
+
+   before repair: setup slow WNS -194.0 ps, hold slow WNS 8.2 ps, fast WNS -5.7 ps, slew violations 30
+   after repair:  setup slow WNS -136.5 ps (TNS -22992.2 ps), hold slow WNS 23.4 ps, fast WNS 9.1 ps, slew violations 4
+   core_clk   slow  insertion  606.1  skew  121.1 (top and partition registers)
+     -136.5   16  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane1/mx_b[28]
+     -122.5   17  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane2/mx_a[0]
+
+Every path of the first ten runs from the corner-turn slot register through
+the bank multiplexers into the partitions' operand pins, the path family
+that the ECO rounds closed on the former layout, where global route's
+repair had left -93.5 ps. Here it leaves 43 ps more.
+
+The shift hold stage then stopped the chain. Its two repair rounds, with
+the 9,143 nets that func setup can't spare held, left::
+
+   shift: round 1, hold slow WNS 10.5 ps, fast WNS -7.3 ps
+   shift: round 2, hold slow WNS 10.5 ps, fast WNS -7.3 ps
+   Error: grt_shift.tcl, 96 shift: hold still missed after repair
+
+The status file read ``FAIL  top to GDS``, and every top step after it
+failed for want of its inputs; the partition's counted run passed again.
+A session on the failed database with a fresh global route of its own read
+every fast shift hold path met, the worst at +2.2 ps (``scan_in[6]`` into
+partition 1), and the endpoints that the stage had read short at +7.9 ps
+(``res_ready`` into ``u_result.header_sent_q``) and +8.2 ps (``cmd_valid``
+into ``u_command.held_q[0]``). Commit 83acf4f leaves a miss of up to 15 ps
+to the ECO round's shift steps, which repair on sign-off's parasitics at
+each corner, and ``make signoff`` was started again on it.
