@@ -638,7 +638,7 @@ memories' typical-only views, so they are estimates.
    * - make-signoff-10
      - rxc_lane, rxc_top
      - ec01dd4
-     - ``make signoff`` on a new machine from an empty build, current RTL: partition rebuilt with the same databases and signed off again (SIGNOFF PASS, figures of signoff-lane-5, bench with the new cases); the top's flow started on the new RTL (placement -20.9 ps); see the record for how far it ran
+     - ``make signoff`` on a new machine from an empty build, current RTL (commit 83acf4f for the top's route): partition rebuilt with the same databases and signed off again (SIGNOFF PASS, figures of signoff-lane-5, bench with the new cases); the top routed with no marker and streamed to GDS, final stage and feeding run at func setup -178.8 ps (slot register into partition 2's mx_a); the ECO round had begun
      - +3.0
      - 0.0
      - +17.6 / +4.9

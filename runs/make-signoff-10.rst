@@ -134,3 +134,44 @@ partition 1), and the endpoints that the stage had read short at +7.9 ps
 into ``u_command.held_q[0]``). Commit 83acf4f leaves a miss of up to 15 ps
 to the ECO round's shift steps, which repair on sign-off's parasitics at
 each corner, and ``make signoff`` was started again on it.
+
+Third start, commit 83acf4f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift hold stage (332 s) ended at the same figures and went on::
+
+   shift: after repair, hold slow WNS 10.5 ps, fast WNS -7.3 ps, setup slow WNS 397.2 ps
+   shift: hold missed by less than 15.0 ps, left to the ECO round
+
+Detailed routing (3,994 s on 14 threads) went from 12,374 violations after
+its first iteration to none, the final stage took 638 s and the GDS 30 s.
+The partition's counted run passed once more, since the commit had
+changed. The status file then read::
+
+   pass  partition to GDS and views
+   pass  partition ECO round and its views
+   pass  top to GDS
+   pass  signoff run rxc_lane
+
+The final stage reads, on its own extraction::
+
+   core_clk   slow  insertion  589.7  skew  111.4 (top and partition registers)
+   slow  setup WNS -178.8 ps, TNS -35910.6 ps  hold WNS -25.9 ps, TNS -149.2 ps
+   fast  setup WNS 173.4 ps, TNS 0.0 ps  hold WNS -33.7 ps, TNS -675.2 ps
+     -178.8   19  u_pass.current_slot[1]$_SDFFE_PN0P_ -> u_lane2/mx_a[39]
+
+and the run that feeds the ECO round (slack and clocks, 985 s) reads the
+same setup on sign-off's extraction::
+
+   fail setup/func/SS: -0.17878 ns (at least 0), u_pass.current_slot[1]$_SDFFE_PN0P_/QN to u_lane2/mx_a[39]; 1278 of 11912 endpoints miss, by 35.93 ns in all
+   fail hold/func/FF: -0.033694 ns (at least 0), u_result.header_q[38]$_DFFE_PP_/QN to u_result.res_data[10]$_DFF_P_/D; 38 of 11904 endpoints miss, by 0.6752 ns in all
+   fail port_skew/func/SS/core_clk: 0.053654 ns (at most 0.04705), u_window.entry_q[58]$_DFFE_PP_/CLK at 0.4983, mean 0.5519; 1 of 219 port registers over
+
+On the former layout the same stage and run read -74.7 ps (run
+top-route-11, run signoff-top-4), and the three ECO rounds gained about
+80 ps. The slot register's paths into partition 2's ``mx_a`` pins are
+104 ps worse here. Whether the ECO rounds close them was not known when
+this record was written. The ECO round had begun its shift steps (121
+cells new, moved or resized at the fast corner).
+
+.. image:: img/rxc_top_make_signoff_10.png

@@ -23,9 +23,14 @@ The specification is `doc/specification.rst`, the ports and registers are in
 The top's RTL changed at commit e5f3c7a (with ec01dd4) to mend three defects
 of its command path, after its layout had been signed off (see RTL freeze).
 The top is not yet signed off on the current RTL. `make signoff` on it (run
-make-signoff-10, on a clean clone; see the open items) has been started,
-and until its counted run the top's figures below are those of the layout
-of the RTL before the change, at commit 58120e1. All twelve bench runs pass
+make-signoff-10, on a clean clone of commit 83acf4f; see the open items)
+has routed the top with no marker and streamed it to GDS, but its final
+stage and the run that feeds the ECO round read func setup -178.8 ps at
+the slow corner, from the corner turn's slot register into partition 2's
+`mx_a` pins (the former layout read -74.7 ps there before its ECO rounds).
+The ECO rounds, the counted run and the own checks had not yet run when
+this was written. Until the counted run, the top's figures below are those
+of the layout of the RTL before the change, at commit 58120e1. All twelve bench runs pass
 at both levels on the current RTL (`make bench-top`, `make bench-lane`),
 with 100% of lines and branches covered.
 
@@ -230,7 +235,19 @@ named in its commit.
   one in the main build folder (runs top-route-11, top-eco-1, top-eco-vt-1,
   top-eco-flat-2 and the sign-off runs named above). Run make-signoff-10
   (`runs/make-signoff-10.rst`) runs it on the current RTL on a new clean
-  clone.
+  clone. It rebuilt the partition with the same databases and its counted
+  run passed, and it took the top to GDS (detailed route 3,994 s, no
+  marker). Its run before the ECO round fails slack at -178.8 ps of func
+  setup (1,278 endpoints, the `u_pass.current_slot` paths into the
+  partitions' operand pins), -33.7 ps of func hold at the fast corner and
+  one port register's clock skew. The ECO rounds gained about 80 ps on the
+  former layout, so they may not close this one; a shorter path from the
+  slot register to the operand pins would then be needed.
+- On the current RTL the partition's counted run reruns the partition's
+  synthesis whenever `rtl/rxc_window.sv` changes, since the partition's
+  file list in `flow/rxc_lane/config.mk` names it although the partition
+  does not use it. The netlist comes out the same and later stages are up
+  to date.
 - `flow/rxc_top/retired/` keeps the ECO route's list of nets by name on the
   former layout (DRT-1231 on run top-route-11's ECO round). No step reads it
   now; it is the list that `flow/rxc_top/eco_route_nets.txt` held at commit
