@@ -243,11 +243,10 @@ named in its commit.
   one port register's clock skew. The ECO rounds gained about 80 ps on the
   former layout, so they may not close this one; a shorter path from the
   slot register to the operand pins would then be needed.
-- On the current RTL the partition's counted run reruns the partition's
-  synthesis whenever `rtl/rxc_window.sv` changes, since the partition's
-  file list in `flow/rxc_lane/config.mk` names it although the partition
-  does not use it. The netlist comes out the same and later stages are up
-  to date.
+- A change to `rtl/rxc_window.sv` reruns the partition's synthesis, since
+  the partition's file list in `flow/rxc_lane/config.mk` names that file
+  although the partition does not use it. The netlist comes out the same,
+  and the later stages are up to date.
 - `flow/rxc_top/retired/` keeps the ECO route's list of nets by name on the
   former layout (DRT-1231 on run top-route-11's ECO round). No step reads it
   now; it is the list that `flow/rxc_top/eco_route_nets.txt` held at commit
