@@ -13,9 +13,9 @@ module rxc_corner_turn
   input  logic [LANES-1:0][45:0] ct_data,
   input  logic                   read,
   input  logic [4:0]             read_bin,
-  input  logic [1:0]             current_slot,
+  input  logic [LANES-1:0][2:0]  current_pick,
+  input  logic [LANES-1:0][2:0]  previous_pick,
   input  logic [LANES-1:0]       current_valid,
-  input  logic [LANES-1:0]       previous_valid,
   input  logic                   phase,
   output logic [LANES-1:0][45:0] mx_a,
   output logic [LANES-1:0][45:0] mx_b
@@ -24,13 +24,11 @@ module rxc_corner_turn
   localparam int SLOTS = 3;
 
   logic [1:0]             next_slot;
-  logic [1:0]             previous_slot;
   logic [LANES-1:0][45:0] current;
   logic [LANES-1:0][45:0] previous;
   logic [45:0]            bank [LANES][SLOTS];
 
   assign next_slot = write_slot == 2'(SLOTS - 1) ? 2'd0 : write_slot + 2'd1;
-  assign previous_slot = current_slot == 2'd0 ? 2'(SLOTS - 1) : current_slot - 2'd1;
 
   // slots rotate at each release
   always_ff @(posedge clk) begin
@@ -66,8 +64,7 @@ module rxc_corner_turn
       logic [45:0] bank_q;
 
       assign write_here = ct_valid[n] && write_slot == 2'(s);
-      assign read_here = read && ((current_valid[n] && current_slot == 2'(s))
-                                  || (previous_valid[n] && previous_slot == 2'(s)));
+      assign read_here = read && (current_pick[n][s] || previous_pick[n][s]);
 
       rxc_sram_32x46 u_ram (
         .clk(clk),
@@ -104,14 +101,23 @@ module rxc_corner_turn
     end
   end
 
+  // each lane's slot picks are registers of their own, so that no single
+  // slot register steers the reads of every lane across the die
+  for (genvar n = 0; n < LANES; n++) begin : g_select
+    always_comb begin
+      current[n] = '0;
+      previous[n] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        current[n] = current[n] | (current_pick[n][s] ? bank[n][s] : '0);
+        previous[n] = previous[n] | (previous_pick[n][s] ? bank[n][s] : '0);
+      end
+    end
+  end
+
   // gather, with no register before the partition inputs
   // a lane that takes no part in the block gets zero operands, even where its
   // neighbours have bins
   always_comb begin
-    for (int n = 0; n < LANES; n++) begin
-      current[n] = current_valid[n] ? bank[n][current_slot] : '0;
-      previous[n] = previous_valid[n] ? bank[n][previous_slot] : '0;
-    end
     for (int n = 0; n < LANES; n++) begin
       mx_a[n] = '0;
       mx_b[n] = '0;

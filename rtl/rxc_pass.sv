@@ -18,9 +18,9 @@ module rxc_pass
   output logic                  shadow_busy,
   output logic                  ct_read,
   output logic [4:0]            read_bin,
-  output logic [1:0]            current_slot,
+  output logic [LANES-1:0][2:0] current_pick,
+  output logic [LANES-1:0][2:0] previous_pick,
   output logic [LANES-1:0]      current_valid,
-  output logic [LANES-1:0]      previous_valid,
   output logic                  coef_read,
   output logic                  coef_set,
   output logic [5:0]            coef_address,
@@ -52,10 +52,10 @@ module rxc_pass
     logic       clear;
     logic       emit;
     logic [7:0] base;
-    logic [1:0] slot;
   } record_t;
 
   record_t          pending_q;
+  logic [1:0]       pending_slot_q;
   logic             pending_first_q;
   logic             pending_valid_q;
   logic [6:0]       wait_q;
@@ -77,10 +77,10 @@ module rxc_pass
 
   // records
   assign start = pending_valid_q && wait_q == '0;
-  assign pending_previous = pending_q.slot == 2'd0 ? 2'd2 : pending_q.slot - 2'd1;
+  assign pending_previous = pending_slot_q == 2'd0 ? 2'd2 : pending_slot_q - 2'd1;
 
   for (genvar n = 0; n < LANES; n++) begin : g_part
-    assign taking_part[n] = slot_valid[n][pending_q.slot];
+    assign taking_part[n] = slot_valid[n][pending_slot_q];
     assign took_part_before[n] = slot_valid[n][pending_previous] && !pending_first_q;
   end
 
@@ -112,17 +112,28 @@ module rxc_pass
       pending_q.clear <= block_clear;
       pending_q.emit <= block_emit;
       pending_q.base <= kernel_base;
-      pending_q.slot <= write_slot;
+      pending_slot_q <= write_slot;
       wait_q <= 7'(WAIT_CYCLES);
     end else if (wait_q != '0) begin
       wait_q <= wait_q - 7'd1;
     end
     if (start) begin
       current_valid <= taking_part;
-      previous_valid <= took_part_before;
       step_q <= '0;
     end else if (active_q) begin
       step_q <= step_q + 6'd1;
+    end
+  end
+
+  // slot picks, a register of each lane's own for each slot
+  for (genvar n = 0; n < LANES; n++) begin : g_pick
+    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (start) begin
+          current_pick[n][slot] <= taking_part[n] && pending_slot_q == 2'(slot);
+          previous_pick[n][slot] <= took_part_before[n] && pending_previous == 2'(slot);
+        end
+      end
     end
   end
 
@@ -145,7 +156,6 @@ module rxc_pass
   // memory reads
   assign ct_read = active_q && !step_q[0];
   assign read_bin = step_q[5:1];
-  assign current_slot = record_q.slot;
   assign coef_read = active_q;
   assign coef_set = record_q.set;
   assign coef_address = step_q;

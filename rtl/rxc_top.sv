@@ -97,9 +97,9 @@ module rxc_top
 
   logic                   ct_read;
   logic [4:0]             read_bin;
-  logic [1:0]             current_slot;
+  logic [LANES-1:0][2:0]  current_pick;
+  logic [LANES-1:0][2:0]  previous_pick;
   logic [LANES-1:0]       current_valid;
-  logic [LANES-1:0]       previous_valid;
   logic                   coef_read;
   logic                   coef_set;
   logic [5:0]             coef_address;
@@ -361,9 +361,9 @@ module rxc_top
     .shadow_busy(shadow_busy),
     .ct_read(ct_read),
     .read_bin(read_bin),
-    .current_slot(current_slot),
+    .current_pick(current_pick),
+    .previous_pick(previous_pick),
     .current_valid(current_valid),
-    .previous_valid(previous_valid),
     .coef_read(coef_read),
     .coef_set(coef_set),
     .coef_address(coef_address),
@@ -396,9 +396,9 @@ module rxc_top
     .ct_data(ct_data),
     .read(ct_read),
     .read_bin(read_bin),
-    .current_slot(current_slot),
+    .current_pick(current_pick),
+    .previous_pick(previous_pick),
     .current_valid(current_valid),
-    .previous_valid(previous_valid),
     .phase(mx_phase),
     .mx_a(mx_a),
     .mx_b(mx_b)
