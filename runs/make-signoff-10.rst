@@ -175,3 +175,17 @@ this record was written. The ECO round had begun its shift steps (121
 cells new, moved or resized at the fast corner).
 
 .. image:: img/rxc_top_make_signoff_10.png
+
+The run was stopped in the ECO round's shift steps. Of the worst path's
+858 ps from clock to pin, 500 ps lay between ``u_pass.current_slot[1]``
+and the first bank multiplexer, in the slot decode and the buffer tree that
+carried it to the banks of all four lanes, so the ECO rounds, which had
+gained about 80 ps on the former layout, were not run on this one. Commit
+ea47356 gives each lane a select register per slot for the current and the
+previous block, loaded at the start of the pass, with the same values in
+every cycle (the bench, its mutants and the four-state reset check pass).
+
+Fourth start, commit ea47356
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` was started again on commit ea47356.

@@ -20,17 +20,18 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-The top's RTL changed at commit e5f3c7a (with ec01dd4) to mend three defects
-of its command path, after its layout had been signed off (see RTL freeze).
-The top is not yet signed off on the current RTL. `make signoff` on it (run
-make-signoff-10, on a clean clone of commit 83acf4f; see the open items)
-has routed the top with no marker and streamed it to GDS, but its final
-stage and the run that feeds the ECO round read func setup -178.8 ps at
-the slow corner, from the corner turn's slot register into partition 2's
-`mx_a` pins (the former layout read -74.7 ps there before its ECO rounds).
-The ECO rounds, the counted run and the own checks had not yet run when
-this was written. Until the counted run, the top's figures below are those
-of the layout of the RTL before the change, at commit 58120e1. All twelve bench runs pass
+The top's RTL changed at commit e5f3c7a to mend three defects of its command
+path, after its layout had been signed off, and at ea47356 for timing (see
+RTL freeze).
+The top is not yet signed off on the current RTL. `make signoff` (run
+make-signoff-10, on a clean clone; see the open items) routed the top of
+commit 83acf4f with no marker and streamed it to GDS, but its final stage
+and the run that feeds the ECO round read func setup -178.8 ps at the slow
+corner, from the corner turn's slot register into partition 2's `mx_a`
+pins (the former layout read -74.7 ps there before its ECO rounds). Commit
+ea47356 gives each lane its own slot-select registers, and the run was
+started again on it. Until its counted run, the top's figures below are
+those of the layout of the RTL before the change, at commit 58120e1. All twelve bench runs pass
 at both levels on the current RTL (`make bench-top`, `make bench-lane`),
 with 100% of lines and branches covered.
 
@@ -157,7 +158,10 @@ command stream), the third stream of `silent_lane` (a kernel write slipped
 between back-to-back windows whose releases lay far apart) and the second
 stream of `swap` (a late window at the queue's front made the windows behind
 it late). Commit ec01dd4 restated one rule of `rxc_window` so that Icarus
-elaborates it, with the same logic. No partition file changed. A later change
+elaborates it, and commits a18a650 and ea47356 shortened the slowest paths
+that run make-signoff-10 reported (the window queue's release rule, and the
+corner turn's slot select, now a register per lane and slot), each with the
+same logic. No partition file changed. A later change
 to `rtl/` needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
@@ -241,8 +245,9 @@ named in its commit.
   setup (1,278 endpoints, the `u_pass.current_slot` paths into the
   partitions' operand pins), -33.7 ps of func hold at the fast corner and
   one port register's clock skew. The ECO rounds gained about 80 ps on the
-  former layout, so they may not close this one; a shorter path from the
-  slot register to the operand pins would then be needed.
+  former layout, so they were not run on it: commit ea47356 replaced the
+  slot register's decode and buffer tree (500 ps of that path) with a
+  select register per lane and slot, and the run started again there.
 - A change to `rtl/rxc_window.sv` reruns the partition's synthesis, since
   the partition's file list in `flow/rxc_lane/config.mk` names that file
   although the partition does not use it. The netlist comes out the same,
