@@ -638,7 +638,7 @@ memories' typical-only views, so they are estimates.
    * - make-signoff-10
      - rxc_lane, rxc_top
      - ec01dd4
-     - ``make signoff`` on a new machine from an empty build, current RTL (commit 83acf4f for the top's route): partition rebuilt with the same databases and signed off again (SIGNOFF PASS, figures of signoff-lane-5, bench with the new cases); the top routed with no marker and streamed to GDS, final stage and feeding run at func setup -178.8 ps (slot register into partition 2's mx_a); the ECO round had begun
+     - ``make signoff`` on a new machine from an empty build, current RTL (commit 83acf4f for the top's route): partition rebuilt with the same databases and signed off again (SIGNOFF PASS, figures of signoff-lane-5, bench with the new cases); the top routed with no marker and streamed to GDS, final stage and feeding run at func setup -178.8 ps (slot register into partition 2's mx_a); started again on commit ea47356 (per-lane slot selects), global route with repair at -51.0 ps (TNS -780.2 ps) against -136.5 ps; the rest of the chain not yet run
      - +3.0
      - 0.0
      - +17.6 / +4.9

@@ -189,3 +189,42 @@ Fourth start, commit ea47356
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` was started again on commit ea47356.
+Its placement (796 s) reads func setup -0.7 ps, and the clock tree stage
+(419 s), after repair::
+
+   slow  setup WNS -52.0 ps, TNS -310.7 ps  hold WNS 24.3 ps, TNS 0.0 ps
+   fast  setup WNS 159.5 ps, TNS 0.0 ps  hold WNS 9.6 ps, TNS 0.0 ps
+     -52.0    0  u_result.words_q[5]$_SDFF_PN0_ -> u_result.words_q[5]$_SDFF_PN0_/D
+     -50.7   15  u_command.taken_left_q[2]$_SDFFE_PN0P_ -> u_window.number_q[15]$_SDFFE_PN0P_/D
+
+No path into the partitions' operand pins is among the worst ten; the
+third start's clock tree stage had read -77.9 ps on them.
+
+Global route with its repair (831 s, ``ROUTE_ANYWAY=1``)::
+
+   before repair: setup slow WNS -130.4 ps, hold slow WNS 10.1 ps, fast WNS -9.4 ps, slew violations 12
+   after repair:  setup slow WNS -51.0 ps (TNS -780.2 ps), hold slow WNS 20.2 ps, fast WNS 10.0 ps, slew violations 3
+   core_clk   slow  insertion  580.5  skew  104.9 (top and partition registers)
+     -51.0    0  u_result.words_q[5]$_SDFF_PN0_ -> u_result.words_q[5]$_SDFF_PN0_/D
+     -47.3   12  u_pass.current_pick[1]$_DFFE_PP_ -> u_lane0/mx_a[31]
+
+.. list-table::
+   :header-rows: 1
+
+   * - after global route and repair
+     - func setup slow (ps)
+     - TNS (ps)
+   * - former layout (run top-route-11)
+     - -93.5
+     - 
+   * - third start (commit 83acf4f)
+     - -136.5
+     - -22,992.2
+   * - fourth start (commit ea47356)
+     - -51.0
+     - -780.2
+
+The rest of the chain (shift hold stage, detailed route, final stage and
+GDS, the ECO, threshold-voltage and flat-timing rounds with their feeding
+runs, the top's counted run and the own checks) had not run when this
+record was written.

@@ -30,7 +30,8 @@ and the run that feeds the ECO round read func setup -178.8 ps at the slow
 corner, from the corner turn's slot register into partition 2's `mx_a`
 pins (the former layout read -74.7 ps there before its ECO rounds). Commit
 ea47356 gives each lane its own slot-select registers, and the run was
-started again on it. Until its counted run, the top's figures below are
+started again on it: its global route with repair reads -51.0 ps (TNS
+-0.78 ns) against -136.5 ps (TNS -23.0 ns) before. Until its counted run, the top's figures below are
 those of the layout of the RTL before the change, at commit 58120e1. All twelve bench runs pass
 at both levels on the current RTL (`make bench-top`, `make bench-lane`),
 with 100% of lines and branches covered.
