@@ -224,7 +224,8 @@ Global route with its repair (831 s, ``ROUTE_ANYWAY=1``)::
      - -51.0
      - -780.2
 
-The rest of the chain (shift hold stage, detailed route, final stage and
-GDS, the ECO, threshold-voltage and flat-timing rounds with their feeding
+The shift hold stage (263 s) left -4.2 ps of fast shift hold to the ECO
+round (slow +7.1 ps, shift setup +434.4 ps), and detailed routing began.
+The rest of the chain (detailed route, final stage and GDS, the ECO, threshold-voltage and flat-timing rounds with their feeding
 runs, the top's counted run and the own checks) had not run when this
 record was written.
