@@ -226,6 +226,41 @@ Global route with its repair (831 s, ``ROUTE_ANYWAY=1``)::
 
 The shift hold stage (263 s) left -4.2 ps of fast shift hold to the ECO
 round (slow +7.1 ps, shift setup +434.4 ps), and detailed routing began.
-The rest of the chain (detailed route, final stage and GDS, the ECO, threshold-voltage and flat-timing rounds with their feeding
-runs, the top's counted run and the own checks) had not run when this
-record was written.
+Detailed routing (4,233 s at 14 threads) ended with no marker. The final
+stage (540 s) and the GDS (29 s) read::
+
+   func   slow  setup WNS -47.8 ps, TNS -170.2 ps  hold WNS 12.9 ps
+   func   fast  setup WNS 166.3 ps                 hold WNS -4.0 ps, TNS -7.1 ps
+   shift  fast  hold WNS -15.3 ps, TNS -74.9 ps
+   cell area 124554.7 um2, utilization 97.4%, no slew or capacitance violation
+     -47.8    0  u_result.words_q[5]$_SDFF_PN0_ -> u_result.words_q[5]$_SDFF_PN0_/D
+     -26.0    0  u_command.cmd_ready$_SDFF_PN0_ -> u_command.cmd_ready$_SDFF_PN0_/D
+
+(The report's list names the endpoint's register as the start of a path
+from a port; the full path of the worst starts at ``res_ready``.) The third
+start had read -178.8 ps (TNS -35.9 ns) at this point, and the former layout
+-74.7 ps. The worst paths now end at registers behind the result and command
+ports, whose budgets count from the tree's mean arrival (557.4 ps at launch
+against 478.9 ps at capture for ``words_q[5]``); no path into the
+partitions' operand pins is among them.
+
+The feeding run of the slack and clocks checks (``rxc_top_before_eco``,
+910 s) failed as expected, with:
+
+- setup func SS -47.7 ps, 6 of 11,945 endpoints, TNS -169.7 ps;
+- hold func FF -4.0 ps (``u_command`` entry into the kernel store's write
+  data), shift TT -4.7 ps, shift FF -16.6 ps (``scan_in[14]`` into
+  partition 3), shift output hold FF -9.8 ps;
+- clock slew at TT 89.6 ps against 60 ps at 24 of 4,707 clock pins. Fifteen
+  of them hang on ``clknet_3_7_0_clknet_clk_spine_0_1_1_regs``, whose
+  BUFx12f stands at (330.6, 106.1) um, about 85 um from its registers of
+  ``u_command`` and ``u_result``; it reads 30 ps at the driver and up to
+  92.8 ps at the slow corner on the registers. The ECO round's clock step
+  splits such nets (``flow/rxc_top/eco.tcl``);
+- port skew 12.3 ps against 47.1 ps, clock skew 32.8 ps.
+
+.. image:: img/rxc_top_make_signoff_10_final.png
+
+The rest of the chain (the ECO, threshold-voltage and flat-timing rounds
+with their feeding runs, the top's counted run and the own checks) had not
+run when this record was written.
