@@ -261,6 +261,41 @@ The feeding run of the slack and clocks checks (``rxc_top_before_eco``,
 
 .. image:: img/rxc_top_make_signoff_10_final.png
 
-The rest of the chain (the ECO, threshold-voltage and flat-timing rounds
-with their feeding runs, the top's counted run and the own checks) had not
-run when this record was written.
+ECO round
+~~~~~~~~~
+
+The round read the feeding run's parasitics (``flow/rxc_top/eco.tcl``)::
+
+   eco shift: before, fast setup WNS 670.6 ps, hold WNS -16.6 ps
+   eco shift: 46 cells new, moved or resized, 91 nets to route again
+   eco shift: after, with the changed nets unextracted, fast ... hold WNS 10.0 ps
+   eco shift: before, typical ... hold WNS 15.7 ps          (no change)
+   eco shift: before, slow ... hold WNS 23.6 ps             (no change)
+   eco func: before, slow setup WNS -183.0 ps, hold WNS 23.6 ps, fast ... hold WNS 8.3 ps
+   eco func: clock net clknet_3_7_0_clknet_clk_spine_0_1_1_regs, 15 registers up to 92.8 ps of slew at the slow corner, split in two
+   eco func: clock net clknet_3_6_0_clknet_clk_spine_0_1_1_regs, 10 registers up to 71.8 ps of slew at the slow corner, split in two
+   eco func: 55 cells new, moved or resized, 114 nets to route again
+   eco func: after, with the changed nets unextracted, slow setup WNS 14.9 ps, hold WNS 25.1 ps, fast ... hold WNS 10.0 ps
+   eco route: wires taken off 24863 nets
+   eco route: detailed route, 0 violation markers
+
+The func step reads -183.0 ps where sign-off read -47.7 ps on the same
+layout and parasitics: with the slow and fast corners loaded together,
+the port budgets count from another reference register than in sign-off's
+one-corner sessions (the shift steps run a corner at a time for that
+reason). Its repair was therefore made against the harder reading. The
+func step took 839 s and the route 3,712 s; the final stage (555 s) read
+func setup -27.0 ps (TNS -201.5 ps), fast hold +8.5 ps, core clock skew
+69.9 ps at the slow corner. The worst paths now start at
+``u_command.read_index_q``, one of the registers that the clock split moved
+behind a new buffer, and end at ``u_result.dropped_q`` (19 levels) and
+``u_window``.
+
+The feeding run ``rxc_top_after_eco`` (slack and clocks) failed on one
+item: setup func SS -27.0 ps, 20 of 11,945 endpoints, TNS -0.201 ns.
+Every hold item passed (func FF +8.5 ps, shift TT +13.6 ps), and the clocks
+check passed: clock slew 34.0 ps, port skew 16.4 ps, clock skew 31.9 ps.
+
+The rest of the chain (the threshold-voltage and flat-timing rounds with
+their feeding runs, the top's counted run and the own checks) had not run
+when this record was written.
