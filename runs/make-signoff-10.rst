@@ -279,11 +279,15 @@ The round read the feeding run's parasitics (``flow/rxc_top/eco.tcl``)::
    eco route: wires taken off 24863 nets
    eco route: detailed route, 0 violation markers
 
-The func step reads -183.0 ps where sign-off read -47.7 ps on the same
-layout and parasitics: with the slow and fast corners loaded together,
-the port budgets count from another reference register than in sign-off's
-one-corner sessions (the shift steps run a corner at a time for that
-reason). Its repair was therefore made against the harder reading. The
+The func step reads -183.0 ps where sign-off had read -47.7 ps. It reads
+after the fast shift step, whose 46 new or resized cells sit on nets
+without extracted parasitics, as on run top-route-11 (-101.9 ps against
+-74.7 ps). The corners loaded are not the cause: on the ECO round's final
+layout and parasitics, a session with the slow corner alone and one with
+the slow and fast corners (``/tmp`` scripts, not kept) chose reference
+registers for the port budgets whose slow arrivals differ by 0.03 ps, and
+both read the same slow setup WNS of -22.5 ps. The func step's repair was
+made against the -183.0 ps reading. The
 func step took 839 s and the route 3,712 s; the final stage (555 s) read
 func setup -27.0 ps (TNS -201.5 ps), fast hold +8.5 ps, core clock skew
 69.9 ps at the slow corner. The worst paths now start at
