@@ -32,15 +32,18 @@ source [file dirname [info script]]/load.tcl
 # of the repeaters are dont_touch for the repair that follows.
 #
 # Environment:
-#   TOP_FLAT_STEP         move: apply the moves; hold: repair hold at one scene
+#   TOP_FLAT_STEP         unhold: take hold buffers off failing setup paths (first);
+#                         move: apply the moves; hold: repair hold at one scene
 #   TOP_FLAT_IN           input database (in TOP_BUILD, without .odb)
 #   TOP_FLAT_OUT          output database (in TOP_BUILD, without .odb)
 #   TOP_FLAT_MOVES        lines: register level net
 #   TOP_FLAT_REPEATERS    lines: net driver_pin {load_pin ...} wire_ps
 #   TOP_FLAT_MODE         (hold) func or shift
 #   TOP_FLAT_CORNER       (hold) slow, typical or fast
-#   TOP_FLAT_PARASITICS   (hold) sign-off's parasitics folder of the layout before the moves
+#   TOP_FLAT_PARASITICS   (unhold, hold) sign-off's parasitics folder of the layout before the moves
 #   TOP_FLAT_CHANGED      file listing the nets that lost their wires, kept from step to step
+#   TOP_FLAT_KEPT         file listing the nets of the setup paths that the unhold step
+#                         mended, dont_touch in the hold steps
 set ::clock_tree_built 1
 set step $::env(TOP_FLAT_STEP)
 set input $top_build/$::env(TOP_FLAT_IN).odb
@@ -48,6 +51,9 @@ set output $::env(TOP_FLAT_OUT)
 set changed_file $::env(TOP_FLAT_CHANGED)
 # hold target of the repair, in ps
 set hold_margin 3.0
+# the unhold step takes the hold buffers off setup paths under this slack
+# at the slow corner (ps)
+set unhold_margin 0.0
 # the repeater, and the delay cells for scan inputs, shortest first
 set repeater_cell BUFx6f_ASAP7_75t_L
 set scan_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -61,7 +67,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # the nets without wires so far
 set changed [dict create]
-if {[file exists $changed_file] && $step ne "move"} {
+if {[file exists $changed_file] && $step ne "unhold"} {
   set file [open $changed_file]
   foreach name [split [string trim [read $file]] \n] {
     if {$name ne ""} {
@@ -84,6 +90,11 @@ proc take_wires {net} {
 # the database keeps a name's brackets escaped
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
+}
+
+# a name as sta prints it, from the database's
+proc sta_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
 }
 
 # an instance pin from its full name, the instance's name as sta prints it
@@ -198,7 +209,130 @@ proc list_lines {path length} {
   return $lines
 }
 
-if {$step eq "move"} {
+# One scene's timing: one corner, the sequential views without the clock
+# gate's arc condition, and the parasitics before the constraints, as the
+# threshold-voltage round reads them (eco_vt.tcl says why).
+proc load_scene {mode corner} {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  define_corners $corner
+  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+  suppress_message STA 1111
+  file mkdir $::top_build/liberty
+  foreach path [asap7_liberty_files {LVT RVT SLVT} $process] {
+    if {[string match *_SEQ_* [file tail $path]]} {
+      set file [open $path]
+      set text [read $file]
+      close $file
+      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      if {$count == 0} {
+        error "eco flat: no clock gate condition found in [file tail $path]"
+      }
+      set path $::top_build/liberty/flat_[file tail $path]
+      set file [open $path.[pid] w]
+      puts -nonewline $file $text
+      close $file
+      file rename -force $path.[pid] $path
+    }
+    read_liberty -corner $corner $path
+  }
+  read_liberty -corner $corner $::env(LANE_ABSTRACT)/rxc_lane_$corner.lib
+  foreach memory $::top_memories {
+    read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$memory.lib
+  }
+  set_asap7_dont_use
+  set_asap7_wire_rc
+  read_spef -corner $corner $::env(TOP_FLAT_PARASITICS)/$process.spef
+  read_sdc_strictly $::top_flow/$mode.sdc
+}
+
+if {$step eq "unhold"} {
+  # Hold buffers on failing setup paths come out, and the nets of those
+  # paths are kept (dont_touch) in the hold steps, whose repair then puts
+  # its delay cells on the branches of the short paths alone. On run
+  # make-signoff-10 a hold buffer of the shift hold stage (BUFx4) sat
+  # between the port res_ready and its input buffer, ahead of every load:
+  # it gave the 13 levels into u_result.words_q[5] 27.9 ps at the slow
+  # corner, and sign-off read -15.2 ps there after the threshold-voltage
+  # round, with every cell of the path SLVT already. The port's hold paths
+  # through it had 17.6 ps (shift, fast) to 24.7 ps (shift, slow) to spare,
+  # the shortest into words_q[0], which leaves the long path after three
+  # shared gates.
+  load_scene func slow
+  set before [format "setup WNS %.1f ps, hold WNS %.1f ps" [scene_slack slow max] [scene_slack slow min]]
+  puts "eco flat unhold: before, $before"
+  global_route -start_incremental
+  # the paths first, since a later query frees them
+  set paths {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max $unhold_margin] {
+    set nets {}
+    set buffers {}
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && $inst ne [sta::top_instance]} {
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[string match hold* [$db_inst getName]]
+            && [regexp {^(BUF|HB)} [[$db_inst getMaster] getName]]} {
+          lappend buffers [$db_inst getName]
+        }
+      }
+      set net [$pin net]
+      if {$net ne "NULL"} {
+        lappend nets [get_full_name $net]
+      }
+    }
+    lappend paths [list [get_full_name [$end pin]] [format %.1f [get_property $end slack]] \
+                     [lsort -unique $nets] [lsort -unique $buffers]]
+  }
+  set kept [dict create]
+  set removed [dict create]
+  foreach path $paths {
+    lassign $path endpoint slack nets buffers
+    foreach name $nets {
+      dict set kept $name 1
+    }
+    foreach name $buffers {
+      if {[dict exists $removed $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if {[llength [$out_net getBTerms]]} {
+        error "eco flat unhold: $name drives a port"
+      }
+      take_wires $in_net
+      take_wires $out_net
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $in_net
+        }
+      }
+      dict set removed $name [list [sta_name [$in_net getName]] [sta_name [$out_net getName]]]
+      dict unset changed [$out_net getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      puts "eco flat unhold: $name removed from $endpoint ($slack ps), its loads joined to [$in_net getName]"
+    }
+  }
+  # a removed buffer's output net is now its input net
+  dict for {name pair} $removed {
+    lassign $pair in_name out_name
+    if {[dict exists $kept $out_name]} {
+      dict unset kept $out_name
+      dict set kept $in_name 1
+    }
+  }
+  global_route -end_incremental
+  set file [open $::env(TOP_FLAT_KEPT).[pid] w]
+  puts $file [join [lsort [dict keys $kept]] \n]
+  close $file
+  file rename -force $::env(TOP_FLAT_KEPT).[pid] $::env(TOP_FLAT_KEPT)
+  set after [format "setup WNS %.1f ps, hold WNS %.1f ps" [scene_slack slow max] [scene_slack slow min]]
+  puts "eco flat unhold: [llength $paths] setup paths under $unhold_margin ps, [dict size $removed] hold buffers removed,\
+    [dict size $kept] nets kept; after, with the joined nets unextracted, $after"
+} elseif {$step eq "move"} {
   global_route -start_incremental
   set moves 0
   foreach line [list_lines $::env(TOP_FLAT_MOVES) 3] {
@@ -293,39 +427,7 @@ if {$step eq "move"} {
 } else {
   set mode $::env(TOP_FLAT_MODE)
   set corner $::env(TOP_FLAT_CORNER)
-  set process [dict get {slow SS typical TT fast FF} $corner]
-  # one corner, the sequential views without the clock gate's arc
-  # condition, and the parasitics before the constraints, as the
-  # threshold-voltage round reads them (eco_vt.tcl says why)
-  define_corners $corner
-  source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-  suppress_message STA 1111
-  file mkdir $top_build/liberty
-  foreach path [asap7_liberty_files {LVT RVT SLVT} $process] {
-    if {[string match *_SEQ_* [file tail $path]]} {
-      set file [open $path]
-      set text [read $file]
-      close $file
-      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-      if {$count == 0} {
-        error "eco flat: no clock gate condition found in [file tail $path]"
-      }
-      set path $top_build/liberty/flat_[file tail $path]
-      set file [open $path.[pid] w]
-      puts -nonewline $file $text
-      close $file
-      file rename -force $path.[pid] $path
-    }
-    read_liberty -corner $corner $path
-  }
-  read_liberty -corner $corner $::env(LANE_ABSTRACT)/rxc_lane_$corner.lib
-  foreach memory $top_memories {
-    read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$memory.lib
-  }
-  set_asap7_dont_use
-  set_asap7_wire_rc
-  read_spef -corner $corner $::env(TOP_FLAT_PARASITICS)/$process.spef
-  read_sdc_strictly $top_flow/$mode.sdc
+  load_scene $mode $corner
 
   set cells [cell_states]
   set before [format "setup WNS %.1f ps, hold WNS %.1f ps" [scene_slack $corner max] [scene_slack $corner min]]
@@ -382,6 +484,20 @@ if {$step eq "move"} {
           incr kept
         }
       }
+    }
+  }
+  # and the nets of the setup paths that lost their hold buffers
+  set file [open $::env(TOP_FLAT_KEPT)]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    if {$name ne ""} {
+      set net [sta::find_net $name]
+      if {$net eq "NULL"} {
+        error "eco flat: no net $name, kept by the unhold step"
+      }
+      set_dont_touch $net
+      incr kept
     }
   }
   puts "eco flat $mode $corner: $scan_cells scan inputs delayed, $kept nets dont_touch"

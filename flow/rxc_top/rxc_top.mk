@@ -135,7 +135,9 @@ top-eco-vt: top-eco
 	  $(addprefix $(TOP_VT_PARASITICS)/,SS.spef TT.spef FF.spef)
 
 # The flat-timing ECO round (eco_flat.py, eco_flat.tcl, eco_route.tcl)
-# on the threshold-voltage round's layout. A flat session of both netlists
+# on the threshold-voltage round's layout. Its first step takes hold
+# buffers off the setup paths that sign-off's slow corner reads short, and
+# keeps those paths' nets out of the round's hold repair. A flat session of both netlists
 # on sign-off's netlist and parasitics of that layout (TOP_FLAT_SIGNOFF, a
 # sign-off run's folder; TOP_FLAT_LANE, the partition's) chooses top
 # registers whose clock pins move up the tree, so that they launch their
@@ -148,7 +150,8 @@ TOP_FLAT_LANE ?= build/signoff/rxc_lane
 top_flat_run = TOP_FLAT_STEP=$(1) TOP_FLAT_IN=$(2) TOP_FLAT_OUT=$(3) TOP_FLAT_MODE=$(4) TOP_FLAT_CORNER=$(5) \
    TOP_FLAT_MOVES=$(top_build)/5_eco_flat_moves.txt TOP_FLAT_REPEATERS=$(top_build)/5_eco_flat_repeaters.txt \
    TOP_FLAT_PARASITICS=$(TOP_FLAT_SIGNOFF)/parasitics \
-   TOP_FLAT_CHANGED=$(top_build)/5_eco_flat_changed.txt TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+   TOP_FLAT_CHANGED=$(top_build)/5_eco_flat_changed.txt TOP_FLAT_KEPT=$(top_build)/5_eco_flat_kept.txt \
+   TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
    $(top_openroad) -log $(top_build)/$(3).log flow/rxc_top/eco_flat.tcl
 top_flat_session_deps := flow/rxc_top/eco_flat.py flow/rxc_top/eco_flat_paths.tcl scripts/own_sta.py \
   scripts/own_sta_design.tcl flow/common/strict_sdc.tcl flow/rxc_top/func.sdc flow/rxc_lane/func.sdc \
@@ -161,7 +164,8 @@ top-eco-flat: top-eco-vt
 	     --repeaters $(top_build)/5_eco_flat_repeaters.txt" \
 	  $(top_build)/5_eco_vt.odb $(top_flat_session_deps)
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_shift_slow.odb \
-	  "$(call top_flat_run,move,5_eco_vt,5_eco_flat_move) \
+	  "$(call top_flat_run,unhold,5_eco_vt,5_eco_flat_unhold,func,slow) \
+	   && $(call top_flat_run,move,5_eco_flat_unhold,5_eco_flat_move) \
 	   && $(call top_flat_run,hold,5_eco_flat_move,5_eco_flat_func_fast,func,fast) \
 	   && $(call top_flat_run,hold,5_eco_flat_func_fast,5_eco_flat_func_slow,func,slow) \
 	   && $(call top_flat_run,hold,5_eco_flat_func_slow,5_eco_flat_shift_fast,shift,fast) \
