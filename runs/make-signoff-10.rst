@@ -300,6 +300,61 @@ item: setup func SS -27.0 ps, 20 of 11,945 endpoints, TNS -0.201 ns.
 Every hold item passed (func FF +8.5 ps, shift TT +13.6 ps), and the clocks
 check passed: clock slew 34.0 ps, port skew 16.4 ps, clock skew 31.9 ps.
 
-The rest of the chain (the threshold-voltage and flat-timing rounds with
-their feeding runs, the top's counted run and the own checks) had not run
-when this record was written.
+Threshold-voltage round
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The round (``flow/rxc_top/eco_vt.py``, on the ``rxc_top_after_eco``
+parasitics) swapped 11 cells to a faster threshold voltage in its first
+round and converged::
+
+   round 1: setup session (func, slow): 11 cells faster
+     before: setup WNS -27.0 ps, TNS -201.0 ps, 20 endpoints
+     after 11 new swaps: setup WNS -15.3 ps, TNS -15.3 ps, 1 endpoints
+     worst setup -15.3 ps at u_result.words_q[5]$_SDFF_PN0_/D
+   hold sessions (func and shift, slow, typical and fast): 0 cells slower
+
+The one endpoint left is ``res_ready`` into ``u_result.words_q[5]``, 13
+levels with every cell SLVT. Sign-off's timing report of the
+``rxc_top_after_eco`` run shows the path (-15.2 ps)::
+
+   0.4700    1.0273 v input external delay
+   0.0014    1.0287 v res_ready (in)
+   0.0279    1.0566 v hold13765/Y (BUFx4_ASAP7_75t_SL)
+   0.0188    1.0755 v input9363/Y (BUFx12f_ASAP7_75t_SL)
+   0.0521    1.1276 ^ _21795_/Y (NAND2x2_ASAP7_75t_SL)
+   ...
+   0.0105    1.3766 ^ _24722_/Y (NOR2x1_ASAP7_75t_SL)
+
+``hold13765`` is a hold buffer between the port and its input buffer,
+ahead of every load. A session on the threshold-voltage layout with the
+after-ECO parasitics read the port's hold paths through it at +17.6 ps
+(shift, fast), +19.6 ps (shift, typical) and +24.7 ps (shift, slow), the
+shortest into ``words_q[0]``, which leaves the long path after three shared
+gates. Commit 6277a37 adds a first step to the flat-timing round (below).
+
+Flat-timing round
+~~~~~~~~~~~~~~~~~
+
+The round of commit dbabfb1 was stopped in its move step, and the chain
+was started again on commit 6277a37, whose first step (``unhold``, in
+``flow/rxc_top/eco_flat.tcl``) takes hold buffers off the setup paths that
+the slow corner reads short and keeps those paths' nets dont_touch in the
+round's hold steps. A trial of the new steps on the threshold-voltage
+layout (the ``rxc_top_after_vt`` parasitics, the joined net unrouted, no
+moves applied) read::
+
+   eco flat unhold: before, setup WNS -15.3 ps, hold WNS 25.1 ps
+   eco flat unhold: hold13765 removed from u_result.words_q[5]$_SDFF_PN0_/D (-15.3 ps), its loads joined to res_ready
+   eco flat unhold: 1 setup paths under 0.0 ps, 1 hold buffers removed, 14 nets kept; after, ... setup WNS 3.4 ps
+   eco flat shift fast: before, ... hold WNS 0.7 ps
+   eco flat shift fast: 1 cells new, moved or resized; after, ... hold WNS 8.5 ps
+
+and, after the five hold steps, slow func setup +8.2 ps at ``words_q[5]``
+(worst +3.4 ps elsewhere) and shift hold +10.3 ps at the fast corner.
+
+The flat session chose five register moves (among them
+``u_command.read_index_q``, one level up) and four repeaters.
+
+The rest of the chain (the flat-timing round's route, final stage and GDS,
+the top's counted run and the own checks) had not run when this record was
+written.
