@@ -12,7 +12,7 @@ and the result stream. The core clock is 1.0625 GHz (941 ps).
 
 ![rxc_lane routed](runs/img/rxc_lane_route.png)
 
-![rxc_top routed, run top-eco-flat-2](runs/img/rxc_top_eco_flat_2.png)
+![rxc_top routed, the former RTL's layout, run top-eco-flat-2](runs/img/rxc_top_eco_flat_2.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the chip's integration notes in
@@ -57,8 +57,8 @@ Open:
   about an hour, and the top's first two detailed routes 71 and 62 minutes
   on 14 threads; the chain routes the top three times, besides the top's
   placement, clock tree, four final stages, three feeding runs and the
-  counted runs. It resumes where
-  it was stopped while its build folder lasts. Run make-signoff-11 runs it
+  counted runs. It resumes where it was stopped while its build folder
+  lasts. Run make-signoff-11 runs it
   on commit 93ba542 from an empty build on a new machine
   (`runs/make-signoff-11.rst`).
 - `runs/signoff.csv` holds, for `rxc_top`, the figures of run signoff-top-7
@@ -90,7 +90,7 @@ Open:
 The top's figures rest on the partition's timing views and on the memories'
 typical-only views, so they are estimates.
 
-The top is routed with no marker and taken through three ECO rounds on
+The top's flow routes it and then takes it through three ECO rounds on
 sign-off's parasitics, each on the layout before it:
 
 - The ECO round (`flow/rxc_top/eco.tcl`) repairs shift hold one corner a
