@@ -45,3 +45,34 @@ The placement read func setup -0.7 ps (TNS -1.2 ps) at the slow corner and
 the clock tree stage core_clk insertion 513.0 ps, skew 73.1 ps (slow); the
 shift hold stage's second round read hold -4.2 ps at the fast corner, as
 on run make-signoff-10's fourth start.
+
+The later stages took (seconds)::
+
+   shift hold stage 313, detailed route 4,633 (14 threads, no marker),
+   final stage 723, GDS 34
+
+Detailed routing went from 11,890 violations after its first iteration
+(11 min 51 s) to 1,939, 1,552, 73 and 11, then stayed at 8 for three
+iterations before it reached none. The final stage read what run
+make-signoff-10's fourth start read::
+
+   func: timing, extracted
+   slow  setup WNS -47.8 ps, TNS -170.2 ps  hold WNS 12.9 ps, TNS 0.0 ps
+   fast  setup WNS 166.3 ps, TNS 0.0 ps  hold WNS -4.0 ps, TNS -7.1 ps
+   cell area 124554.7 um2, utilization 97.4%
+   core_clk   slow  insertion  550.9  skew   69.7 (top and partition registers)
+
+and so did the run that feeds the ECO round (``rxc_top_before_eco``,
+slack 956 s, clocks 1,377 s)::
+
+   fail setup/func/SS: -0.047711 ns (at least 0), res_ready to u_result.words_q[5]$_SDFF_PN0_/D; 6 of 11945 endpoints miss, by 0.1697 ns in all
+   fail hold/func/FF: -0.004035 ns (at least 0), ... 2 of 11937 endpoints miss
+   fail hold/shift/TT: -0.004654 ns (at least 0), scan_in[13] to u_lane3/scan_in[1]; 3 of 11937 endpoints miss
+   fail hold/shift/FF: -0.01656 ns (at least 0), scan_in[14] to u_lane3/scan_in[2]; 14 of 11937 endpoints miss
+   fail output_hold/shift/FF: -0.009783 ns (at least 0), u_lane2/scan_out[0] to scan_out[8]; 1 of 84 endpoints miss
+   fail slew/func/TT: 89.642 ps (at most 60), u_command.read_index_q$_SDFF_PN0_/CLK; 24 of 4707 pins over
+
+The ECO round's repair steps (1,122 s) chose what they chose on run
+make-signoff-10: 46 cells at the fast shift corner (hold -16.6 ps to
++10.0 ps, before routing), none at the typical and slow corners, and in
+func 2 clock nets split and 55 cells new, moved or resized (114 nets).
