@@ -647,6 +647,18 @@ memories' typical-only views, so they are estimates.
      - 64,572
      - 9,036.1
      - ``make-signoff-10.rst``
+   * - make-signoff-11
+     - rxc_lane, rxc_top
+     - ea47356
+     - ``make signoff`` on commit 93ba542, on a new machine from an empty build: partition rebuilt to the same databases, counted run SIGNOFF PASS again; the top's route (no marker), final stage, feeding run and ECO repair repeat run make-signoff-10's figures exactly (final: func setup -47.8 ps, TNS -170.2 ps); the ECO round's route (4,777 s, no marker) and final stage read func setup -27.0 ps (TNS -201.5 ps), hold +8.5 ps fast, as on make-signoff-10; the threshold-voltage and flat-timing rounds and the top's counted run not yet run
+     - -27.0
+     - -201.5
+     - +25.1 / +8.5
+     - 
+     - 0
+     - 
+     - 124,554.7
+     - ``make-signoff-11.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -76,3 +76,18 @@ The ECO round's repair steps (1,122 s) chose what they chose on run
 make-signoff-10: 46 cells at the fast shift corner (hold -16.6 ps to
 +10.0 ps, before routing), none at the typical and slow corners, and in
 func 2 clock nets split and 55 cells new, moved or resized (114 nets).
+
+The ECO round's route (4,777 s on 14 threads, every net routed again)
+went from 11,928 violations after its first iteration (15 min 30 s) to
+2,013, 1,662, 127, 36, 2, 2 and none, and its final stage (606 s) read
+what run make-signoff-10 read::
+
+   func: timing, extracted
+   slow  setup WNS -27.0 ps, TNS -201.5 ps  hold WNS 25.1 ps, TNS 0.0 ps
+   fast  setup WNS 168.2 ps, TNS 0.0 ps  hold WNS 8.5 ps, TNS 0.0 ps
+   -27.0   19  u_command.read_index_q$_SDFF_PN0_ -> u_result.dropped_q[0]$_SDFF_PN0_/D
+   core_clk   slow  insertion  551.3  skew   69.9 (top and partition registers)
+
+The run that feeds the threshold-voltage round (``rxc_top_after_eco``),
+the threshold-voltage and flat-timing rounds, the top's counted run and
+the own checks had not finished when this record was written.

@@ -60,7 +60,12 @@ Open:
   counted runs. It resumes where it was stopped while its build folder
   lasts. Run make-signoff-11 runs it
   on commit 93ba542 from an empty build on a new machine
-  (`runs/make-signoff-11.rst`).
+  (`runs/make-signoff-11.rst`): the partition's databases came out byte
+  for byte as before and its counted run passed again, and the top
+  repeated run make-signoff-10's figures through the ECO round's final
+  stage (func setup -27.0 ps, TNS -0.20 ns, at the slow corner). Its
+  threshold-voltage and flat-timing rounds, the top's counted run and the
+  own checks had not finished when this was written.
 - `runs/signoff.csv` holds, for `rxc_top`, the figures of run signoff-top-7
   on the former RTL's layout; it is rewritten from the top's counted run on
   the current RTL when that run has been made.
