@@ -90,4 +90,46 @@ what run make-signoff-10 read::
 
 The run that feeds the threshold-voltage round (``rxc_top_after_eco``),
 the threshold-voltage and flat-timing rounds, the top's counted run and
-the own checks had not finished when this record was written.
+the own checks had not finished when this record was written (see below).
+
+Threshold-voltage and flat-timing rounds
+----------------------------------------
+
+The run that feeds the threshold-voltage round (``rxc_top_after_eco``)
+read what run make-signoff-10 read::
+
+   FAIL  slack        41 of 42 items passed, 744 s
+         fail setup/func/SS: -0.026965 ns (at least 0), u_command.read_index_q$_SDFF_PN0_/QN to u_result.dropped_q[0]$_SDFF_PN0_/D; 20 of 11945 endpoints miss, by 0.201 ns in all
+   PASS  clocks       10 of 10 items passed, 1065 s
+   figures: period_ns=0.941 setup_slack_ns=-0.026965 hold_slack_ns=0.008513
+
+The threshold-voltage round (54 s), its final stage (665 s, func setup
+-15.5 ps at ``u_result.words_q[5]``, TNS -15.5 ps) and GDS (35 s)
+followed, and the run that feeds the flat-timing round
+(``rxc_top_after_vt``) read::
+
+   PASS  parasitics   3 of 3 items passed, 766 s
+   FAIL  slack        41 of 42 items passed, 766 s
+         fail setup/func/SS: -0.015308 ns (at least 0), res_ready to u_result.words_q[5]$_SDFF_PN0_/D; 1 of 11945 endpoints miss, by 0.01531 ns in all
+   PASS  clocks       10 of 10 items passed, 1092 s
+   figures: period_ns=0.941 setup_slack_ns=-0.015308 hold_slack_ns=0.008513
+
+This is the top's best sign-off figure on the current RTL so far, and
+``signoff/pending`` lists it.
+
+The flat-timing round (flat session 159 s, steps 1,383 s) chose what the
+trial of run make-signoff-10 chose::
+
+   eco flat unhold: hold13765 removed from u_result.words_q[5]$_SDFF_PN0_/D (-15.3 ps), its loads joined to res_ready
+   eco flat unhold: 1 setup paths under 0.0 ps, 1 hold buffers removed, 14 nets kept; after, with the joined nets unextracted, setup WNS 3.4 ps, hold WNS 25.1 ps
+   eco flat: 5 registers moved
+   eco flat: 4 repeaters placed, 4 cells new or moved
+   eco flat func fast: 1 cells new, moved or resized; after, with their nets unextracted, setup WNS 181.6 ps, hold WNS 8.3 ps
+   eco flat func slow: before, setup WNS 9.1 ps, hold WNS 25.1 ps
+   eco flat shift fast: 1 cells new, moved or resized; after, with their nets unextracted, setup WNS 669.7 ps, hold WNS 8.3 ps
+   eco flat shift typical: before, setup WNS 587.6 ps, hold WNS 15.4 ps (no change)
+   eco flat shift slow: before, setup WNS 437.6 ps, hold WNS 25.1 ps (no change)
+
+These are estimates on the unrouted changed nets. The round's route began
+at 22:15 and was stopped with the session, before its end; the round's
+final stage, the top's counted run and the own checks did not run.

@@ -22,7 +22,8 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 The figures below come from the runs named beside them, and
 `runs/README.rst` gives each run's commit. The current RTL's figures of the
-top come from run make-signoff-10's fourth start, on commit ea47356; the
+top come from run make-signoff-11 (commit 93ba542, RTL of ea47356) and run
+make-signoff-10's fourth start (commit ea47356); the
 former RTL's, from runs top-eco-flat-2 and signoff-top-9 on commit 8317b6e.
 
 Closed:
@@ -39,19 +40,18 @@ Closed:
 Open:
 
 - The top `rxc_top` is not signed off on the current RTL (commit ea47356).
-  The last sign-off measurement of it is run make-signoff-10's run of the
-  slack and clocks checks on the ECO round's layout (`rxc_top_after_eco`):
-  func setup -27.0 ps at the slow corner, 20 endpoints, TNS -0.201 ns,
-  from `u_command.read_index_q` into `u_result.dropped_q`; every hold item
-  passed (func +8.5 ps fast, shift +13.6 ps typical) and so did the clocks
-  check (clock slew 34.0 ps, port skew 16.4 ps, clock skew 31.9 ps). This
-  miss stands in `signoff/pending`. The threshold-voltage round on that
-  layout left -15.3 ps (its own session on sign-off's parasitics) at
-  `u_result.words_q[5]`, behind a hold buffer on the `res_ready` port that
-  the shift hold repair had put ahead of every load. The flat-timing round's
-  first step (`unhold`, commit 6277a37) takes such buffers off; a trial of
-  the round's steps before routing estimated func setup +3.4 ps and shift
-  hold +10.3 ps. That round has not yet been routed and measured.
+  Its best sign-off measurement so far is run make-signoff-11's run of the
+  slack, clocks and parasitics checks on the threshold-voltage round's
+  layout (`rxc_top_after_vt`): func setup -15.3 ps at the slow corner at
+  one endpoint, from the `res_ready` port into `u_result.words_q[5]`,
+  behind a hold buffer that the shift hold repair put ahead of every load
+  of that port; every hold item passed (worst +8.5 ps) and so did the
+  clocks check. This miss stands in `signoff/pending`. The ECO round's
+  layout before it read -27.0 ps at 20 endpoints. The flat-timing round's
+  first step (`unhold`, commit 6277a37) takes that buffer off; its steps
+  estimate func setup +3.4 ps and hold +8.3 ps on the unrouted changed
+  nets (run make-signoff-11). That round has not yet been routed and
+  measured.
 - `make signoff` from an empty build takes longer than a working session
   on this machine kind: on run make-signoff-10 the partition's steps took
   about an hour, and the top's first two detailed routes 71 and 62 minutes
@@ -62,10 +62,10 @@ Open:
   on commit 93ba542 from an empty build on a new machine
   (`runs/make-signoff-11.rst`): the partition's databases came out byte
   for byte as before and its counted run passed again, and the top
-  repeated run make-signoff-10's figures through the ECO round's final
-  stage (func setup -27.0 ps, TNS -0.20 ns, at the slow corner). Its
-  threshold-voltage and flat-timing rounds, the top's counted run and the
-  own checks had not finished when this was written.
+  repeated run make-signoff-10's figures through the threshold-voltage
+  round. The flat-timing round's route was stopped with the session before
+  its end, so the round's final stage, the top's counted run and the own
+  checks did not run.
 - `runs/signoff.csv` holds, for `rxc_top`, the figures of run signoff-top-7
   on the former RTL's layout; it is rewritten from the top's counted run on
   the current RTL when that run has been made.
@@ -82,8 +82,8 @@ Open:
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels, current RTL | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5, make-signoff-10 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5, make-signoff-10 |
-| setup, rxc_top | at least 0 | current RTL: **-27.0 ps** (func, slow; ECO round's layout). Former RTL: +4.1 ps, flat across the levels +4.1 ps | make-signoff-10 (`rxc_top_after_eco`); signoff-top-9 and `check_flat_timing.py` on it |
-| hold, rxc_top | at least 0 | current RTL: every item passes, func +8.5 ps (fast), shift +13.6 ps (typical). Former RTL: +3.3 ps (func, fast), +2.6 ps (shift, fast) | make-signoff-10 (`rxc_top_after_eco`); signoff-top-9 |
+| setup, rxc_top | at least 0 | current RTL: **-15.3 ps** (func, slow; threshold-voltage round's layout). Former RTL: +4.1 ps, flat across the levels +4.1 ps | make-signoff-11 (`rxc_top_after_vt`); signoff-top-9 and `check_flat_timing.py` on it |
+| hold, rxc_top | at least 0 | current RTL: every item passes, worst +8.5 ps. Former RTL: +3.3 ps (func, fast), +2.6 ps (shift, fast) | make-signoff-11 (`rxc_top_after_vt`); signoff-top-9 |
 | core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | former RTL: 591.5 ps, 93.5 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-9 |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
