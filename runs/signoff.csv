@@ -16,16 +16,16 @@ rxc_lane,timed_endpoints,34820
 rxc_lane,wire_length_um,250467
 rxc_top,bench_lane_msps,250.025
 rxc_top,bench_latency_cycles,189
-rxc_top,cell_area_um2,3737.57
+rxc_top,cell_area_um2,3750.63
 rxc_top,core_area_um2,127824
 rxc_top,die_area_um2,129802
 rxc_top,excepted_endpoints,40
 rxc_top,exceptions,8
-rxc_top,hold_slack_ns,0.002545
+rxc_top,hold_slack_ns,0.008687
 rxc_top,max_delays_ns,0.941
 rxc_top,period_ns,0.941
-rxc_top,power_mw,148.102
-rxc_top,setup_slack_ns,0.005366
-rxc_top,synth_cells,15747
-rxc_top,timed_endpoints,23990
-rxc_top,wire_length_um,392996
+rxc_top,power_mw,147.989
+rxc_top,setup_slack_ns,0.007245
+rxc_top,synth_cells,15724
+rxc_top,timed_endpoints,24062
+rxc_top,wire_length_um,379074
