@@ -33,7 +33,7 @@ top_stage = flow/common/run_when_changed.sh $(top_build)/$(2).odb \
    QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash flow/rxc_top/picture.tcl > /dev/null" \
   $(top_build)/$(3).odb flow/rxc_top/$(1).tcl $(top_common) $(top_sdc) $(top_lane_views) $(4)
 
-.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-grt-shift top-route top-eco-repair top-eco top-eco-vt top-eco-flat top-final top-gds
+.PHONY: top-standin top-synth top-floorplan top-pdn top-place top-cts top-grt top-grt-shift top-route top-eco-repair top-eco top-eco-vt top-eco-flat top-eco-flat-vt top-final top-gds
 
 top-standin:
 	@flow/common/run_when_changed.sh $(top_build)/standin/rxc_lane.lef \
@@ -180,11 +180,26 @@ top-eco-flat: top-eco-vt
 	   $(subst -threads $(top_threads),-threads $(top_detail_route_threads),$(top_openroad)) -log $(top_build)/5_eco_flat.log flow/rxc_top/eco_route.tcl" \
 	  $(top_build)/5_eco_flat_shift_slow.odb flow/rxc_top/eco_route.tcl flow/rxc_top/eco_flat_route_nets.txt flow/rxc_top/load.tcl $(top_common)
 
+# The second threshold-voltage round, on the flat-timing round's routed
+# layout and sign-off's parasitics of its final stage
+# (TOP_FLAT_VT_PARASITICS): the flat-timing round's route lays every net
+# again, and the paths that it leaves short at the slow corner, or at hold,
+# get the same swaps as in the first round, with no route after them. The
+# final stage takes the result with TOP_ROUTED=5_eco_flat_vt.
+TOP_FLAT_VT_PARASITICS ?= build/signoff/rxc_top_after_flat/parasitics
+top-eco-flat-vt: top-eco-flat
+	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_vt.odb \
+	  "TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+	   python3 flow/rxc_top/eco_vt.py --input 5_eco_flat --output 5_eco_flat_vt --parasitics $(TOP_FLAT_VT_PARASITICS) --jobs 6" \
+	  $(top_build)/5_eco_flat.odb flow/rxc_top/eco_vt.py flow/rxc_top/eco_vt.tcl flow/rxc_top/clocks.tcl $(top_common) \
+	  flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
+	  $(addprefix $(TOP_FLAT_VT_PARASITICS)/,SS.spef TT.spef FF.spef)
+
 # final layout with its reports in both modes
 # (each layout's final stage and GDS are kept, so that make signoff, which
 # runs them in turn on four layouts, resumes without running them again)
 top_final_files := $(addprefix $(top_build)/6_final,.odb .def .v .spef .rpt .png .log _func.log _shift.log)
-top-final: $(if $(filter 5_eco_flat,$(TOP_ROUTED)),top-eco-flat,$(if $(filter 5_eco_vt,$(TOP_ROUTED)),top-eco-vt,$(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route)))
+top-final: $(if $(filter 5_eco_flat_vt,$(TOP_ROUTED)),top-eco-flat-vt,$(if $(filter 5_eco_flat,$(TOP_ROUTED)),top-eco-flat,$(if $(filter 5_eco_vt,$(TOP_ROUTED)),top-eco-vt,$(if $(filter 5_eco,$(TOP_ROUTED)),top-eco,top-route))))
 	@RWC_KEEP="$(top_final_files)" flow/common/run_when_changed.sh $(top_build)/6_final.odb \
 	  "TOP_ROUTED=$(TOP_ROUTED) TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
 	   $(top_openroad) -log $(top_build)/6_final.log flow/rxc_top/final.tcl \
