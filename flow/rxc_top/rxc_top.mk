@@ -184,14 +184,20 @@ top-eco-flat: top-eco-vt
 # layout and sign-off's parasitics of its final stage
 # (TOP_FLAT_VT_PARASITICS): the flat-timing round's route lays every net
 # again, and the paths that it leaves short at the slow corner, or at hold,
-# get the same swaps as in the first round, with no route after them. The
-# final stage takes the result with TOP_ROUTED=5_eco_flat_vt.
+# get the same swaps as in the first round, with no route after them. A
+# clock step first gives each clock buffer that the flat-timing round moved,
+# and the driver of its input net, the SLVT flavour (eco_clock_vt.tcl says
+# why). The final stage takes the result with TOP_ROUTED=5_eco_flat_vt.
 TOP_FLAT_VT_PARASITICS ?= build/signoff/rxc_top_after_flat/parasitics
 top-eco-flat-vt: top-eco-flat
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_vt.odb \
-	  "TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
-	   python3 flow/rxc_top/eco_vt.py --input 5_eco_flat --output 5_eco_flat_vt --parasitics $(TOP_FLAT_VT_PARASITICS) --jobs 6" \
-	  $(top_build)/5_eco_flat.odb flow/rxc_top/eco_vt.py flow/rxc_top/eco_vt.tcl flow/rxc_top/clocks.tcl $(top_common) \
+	  "TOP_BUILD=$(top_build) TOP_CLOCK_VT_IN=5_eco_flat TOP_CLOCK_VT_OUT=5_eco_flat_clk \
+	   TOP_CLOCK_VT_MOVES=$(top_build)/5_eco_flat_move.log \
+	   $(top_openroad) -log $(top_build)/5_eco_flat_clk.log flow/rxc_top/eco_clock_vt.tcl \
+	   && TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+	   python3 flow/rxc_top/eco_vt.py --input 5_eco_flat_clk --output 5_eco_flat_vt --parasitics $(TOP_FLAT_VT_PARASITICS) --jobs 6" \
+	  $(top_build)/5_eco_flat.odb $(top_build)/5_eco_flat_move.log flow/rxc_top/eco_clock_vt.tcl \
+	  flow/rxc_top/eco_vt.py flow/rxc_top/eco_vt.tcl flow/rxc_top/clocks.tcl $(top_common) \
 	  flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
 	  $(addprefix $(TOP_FLAT_VT_PARASITICS)/,SS.spef TT.spef FF.spef)
 
