@@ -650,10 +650,10 @@ memories' typical-only views, so they are estimates.
    * - make-signoff-11
      - rxc_lane, rxc_top
      - ea47356
-     - ``make signoff`` on commit 93ba542, on a new machine from an empty build: partition rebuilt to the same databases, counted run SIGNOFF PASS again; the top's route (no marker), final stage, feeding run and ECO repair repeat run make-signoff-10's figures exactly (final: func setup -47.8 ps, TNS -170.2 ps); the ECO round's route (4,777 s, no marker) and final stage read func setup -27.0 ps (TNS -201.5 ps), hold +8.5 ps fast, as on make-signoff-10; after the threshold-voltage round sign-off's slack check read -15.3 ps at 1 endpoint (rxc_top_after_vt); the flat-timing round's steps estimated +3.4 ps before routing, and its route was stopped with the session; no counted run of the top
-     - -27.0
-     - -201.5
-     - +25.1 / +8.5
+     - ``make signoff`` on commit 93ba542 and on to commit 11a17ca, on a new machine from an empty build: partition rebuilt to the same databases, counted runs SIGNOFF PASS again; the top repeats run make-signoff-10 through the threshold-voltage round (-15.3 ps); the flat-timing round's layout routed clean and its counted run (commit 343bdbb) passed 28 checks and failed clocks (61.5 ps of clock slew at one register, limit 60 ps), func setup +7.2 ps, hold +8.7 ps, own flat timing -7.3 ps; with the clock buffer moved to its loads (90f4532) func setup -12.2 ps and port skew 0.3 ps over; a second threshold-voltage round with a clock step follows (11a17ca)
+     - +7.2
+     - 0.0
+     - +23.0 / +8.7
      - 
      - 0
      - 

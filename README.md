@@ -12,7 +12,7 @@ and the result stream. The core clock is 1.0625 GHz (941 ps).
 
 ![rxc_lane routed](runs/img/rxc_lane_route.png)
 
-![rxc_top routed, the former RTL's layout, run top-eco-flat-2](runs/img/rxc_top_eco_flat_2.png)
+![rxc_top routed, after the flat-timing round, run make-signoff-11 on commit 343bdbb](runs/img/rxc_top_make_signoff_11.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the chip's integration notes in
@@ -21,58 +21,62 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 The figures below come from the runs named beside them, and
-`runs/README.rst` gives each run's commit. The current RTL's figures of the
-top come from run make-signoff-11 (commit 93ba542, RTL of ea47356) and run
-make-signoff-10's fourth start (commit ea47356); the
-former RTL's, from runs top-eco-flat-2 and signoff-top-9 on commit 8317b6e.
+`runs/README.rst` gives each run's commit. The top's come from run
+make-signoff-11: `make signoff` on commit 343bdbb, which builds the
+flat-timing round's layout without the clock buffer move of commit 90f4532
+and without the second threshold-voltage round of the current commit
+(`runs/make-signoff-11.rst`).
 
 Closed:
 
 - The partition `rxc_lane` is signed off: its whole `signoff run` gives
-  **SIGNOFF PASS** (run signoff-lane-5, on the layout of the ECO round
-  lane-eco-2), and `make signoff` from a clean clone gave the same verdict
-  and figures (runs make-signoff-1 and, on the current RTL, make-signoff-10).
-  Its RTL has not changed since.
+  **SIGNOFF PASS** with 26 checks (run make-signoff-11, on commits 343bdbb,
+  90f4532 and a154a16, the same figures as runs signoff-lane-5 and
+  make-signoff-10). Its RTL has not changed since it was first signed off.
 - The top's command path was mended at commit e5f3c7a (see RTL freeze). All
   twelve bench runs pass at both levels on the current RTL (`make bench-top`,
   `make bench-lane`), with 100% of lines and branches covered.
 
 Open:
 
-- The top `rxc_top` is not signed off on the current RTL (commit ea47356).
-  Its best sign-off measurement so far is run make-signoff-11's run of the
-  slack, clocks and parasitics checks on the threshold-voltage round's
-  layout (`rxc_top_after_vt`): func setup -15.3 ps at the slow corner at
-  one endpoint, from the `res_ready` port into `u_result.words_q[5]`,
-  behind a hold buffer that the shift hold repair put ahead of every load
-  of that port; every hold item passed (worst +8.5 ps) and so did the
-  clocks check. This miss stands in `signoff/pending`. The ECO round's
-  layout before it read -27.0 ps at 20 endpoints. The flat-timing round's
-  first step (`unhold`, commit 6277a37) takes that buffer off; its steps
-  estimate func setup +3.4 ps and hold +8.3 ps on the unrouted changed
-  nets (run make-signoff-11). That round has not yet been routed and
-  measured.
+- The top `rxc_top` is not signed off on the current RTL. Run
+  make-signoff-11 (`runs/make-signoff-11.rst`) measured three layouts of
+  the flat-timing round:
+  - Without the clock buffer move (commit 343bdbb): the counted run passed
+    28 checks and failed one, `clocks`: the clock slew at one of 4,707
+    register clock pins, `u_command.read_index_q`, is 61.5 ps at the
+    typical corner against 60 ps. The round moves that register's clock
+    pin one buffer up the tree, onto a net whose BUFx12f stands about
+    85 um from its loads. The run's other figures: func setup +7.2 ps
+    (slow), hold +8.7 ps (fast, func and shift), 147.99 mW; they are the
+    ones in `runs/signoff.csv`.
+  - With the move of that buffer to its loads (commit 90f4532): the slack
+    and clocks checks (`rxc_top_after_flat`) read func setup -12.2 ps at 4
+    endpoints (`u_command.read_index_q` into `u_result.dropped_q[0..3]`),
+    and port skew 47.36 ps against 47.05 ps at four port registers below
+    the moved buffer; the clock slew passed. The long wire now hangs on
+    the BUFx2 ahead of the buffer, and those registers are clocked later.
+  - The current commit adds a second threshold-voltage round after the
+    flat-timing round, whose clock step gives the moved buffer and its
+    driver the SLVT flavour; its layout has not yet been measured.
+  `signoff/pending` lists the misses of the last measured layout.
+- The project's flat timing check fails on the layout of commit 343bdbb:
+  func setup -7.3 ps at the slow corner (total -7.6 ps) from
+  `u_pass.current_pick[4]` into `u_lane2/pass_b[0]`, which sign-off, timing
+  the partition through its view, reads as met. The same path read
+  +32.4 ps on the layout before the flat-timing round. The round moved
+  `u_pass.current_pick[1]` onto the input net of its leaf buffer, whose
+  driver is a BUFx2 delay cell: that net's load rose from 2.7 to 6.4 fF
+  and every other register on the leaf, `current_pick[4]` among them, is
+  clocked 16.5 ps later. The round's route, which lays every net again,
+  added 7.2 fF to one net of the path (27 ps). The round's choice of moves
+  counts neither. The clock tree, Gray bus and cell mix checks, the scan
+  shift through every chain and the four-state reset check pass on that
+  layout.
 - `make signoff` from an empty build takes longer than a working session
-  on this machine kind: on run make-signoff-10 the partition's steps took
-  about an hour, and the top's first two detailed routes 71 and 62 minutes
-  on 14 threads; the chain routes the top three times, besides the top's
-  placement, clock tree, four final stages, three feeding runs and the
-  counted runs. It resumes where it was stopped while its build folder
-  lasts. Run make-signoff-11 runs it
-  on commit 93ba542 from an empty build on a new machine
-  (`runs/make-signoff-11.rst`): the partition's databases came out byte
-  for byte as before and its counted run passed again, and the top
-  repeated run make-signoff-10's figures through the threshold-voltage
-  round. The flat-timing round's route was stopped with the session before
-  its end, so the round's final stage, the top's counted run and the own
-  checks did not run.
-- `runs/signoff.csv` holds, for `rxc_top`, the figures of run signoff-top-7
-  on the former RTL's layout; it is rewritten from the top's counted run on
-  the current RTL when that run has been made.
-- The top's figures in the table below, where they are not marked as the
-  current RTL's, are those of the former RTL's layout (commit 58120e1, run
-  top-eco-flat-2, whole sign-off run signoff-top-9: SIGNOFF PASS, 30
-  checks).
+  on this machine kind (about nine hours; the top's three detailed routes
+  take 65 to 80 minutes each on 14 threads). It resumes where it was
+  stopped while its build folder lasts.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -82,14 +86,15 @@ Open:
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels, current RTL | `make bench-top`, `make bench-lane` |
 | setup, rxc_lane, extracted, every mode and corner | at least 0 | +3.0 ps (func, slow) | signoff-lane-5, make-signoff-10 |
 | hold, rxc_lane | at least 0 | +4.9 ps (shift, fast) | signoff-lane-5, make-signoff-10 |
-| setup, rxc_top | at least 0 | current RTL: **-15.3 ps** (func, slow; threshold-voltage round's layout). Former RTL: +4.1 ps, flat across the levels +4.1 ps | make-signoff-11 (`rxc_top_after_vt`); signoff-top-9 and `check_flat_timing.py` on it |
-| hold, rxc_top | at least 0 | current RTL: every item passes, worst +8.5 ps. Former RTL: +3.3 ps (func, fast), +2.6 ps (shift, fast) | make-signoff-11 (`rxc_top_after_vt`); signoff-top-9 |
-| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | former RTL: 591.5 ps, 93.5 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on signoff-top-9 |
+| setup, rxc_top | at least 0 | +7.2 ps (func, slow) through the partition's views; flat across the levels **-7.3 ps** (func, slow) | make-signoff-11, counted run on 343bdbb and `check_flat_timing.py` on it |
+| hold, rxc_top | at least 0 | +8.7 ps (func and shift, fast); flat across the levels +8.7 ps (func, fast) | make-signoff-11, counted run on 343bdbb and `check_flat_timing.py` on it |
+| core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 584.3 ps, 85.3 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on make-signoff-11's counted run on 343bdbb |
+| clock slew at register clock pins, rxc_top | at most 60 ps | **61.5 ps** at one of 4,707 pins (typical corner) | make-signoff-11, counted run on 343bdbb |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
-| SLVT share of cells | at most 25% | 0.4% (rxc_lane); former RTL's top 0.4% (93 of 23,457 cells) | lane-final-4, `check_cell_mix.py` on top-eco-flat-2 |
+| SLVT share of cells | at most 25% | 0.4% (rxc_lane, 283 of 64,572 cells); top 0.2% (49 of 23,548 cells) | `check_cell_mix.py` on make-signoff-11's final layouts (343bdbb) |
 | static IR drop a rail | 0.5% partition, 2.0% top | 0.495% (rxc_lane); former RTL's top 1.871% VDD and VSS, on the bump map | signoff-lane-5, signoff-top-9 |
-| scan chains flushed | every chain | the partition's 4 chains; former RTL's top, all 18 chains through the partitions | `make scan-shift` on lane-final-4 and top-eco-flat-2 |
+| scan chains flushed | every chain | the partition's 4 chains; the top's 18 chains through the partitions | `make scan-shift` on make-signoff-11's final layouts (343bdbb) |
 | partition size | 28,000 planned | 57,123 synthesized, 64,572 placed | signoff-lane-5 |
 
 The top's figures rest on the partition's timing views and on the memories'
@@ -138,11 +143,16 @@ Besides the top's sign-off (see Status):
 
 - The partition's timing view has scalar pin checks written at no input
   slew and no derates on the partition's own delays, so sign-off at the top
-  through the view can read a path better than the flat timing across the
-  levels (+8.6 ps against -49.2 ps on the former RTL's layout,
-  `runs/top-eco-flat-1.rst`). The project's flat timing check in
-  `make signoff` guards those paths, and the flat-timing ECO round mends
-  them.
+  through the view can read a path better than flat timing across the
+  levels does (see Status). The project's flat timing check in
+  `make signoff` guards those paths, and the flat-timing ECO round is
+  there to mend them.
+- The flat-timing round chooses its clock-pin moves and repeaters on the
+  layout before it, and counts neither the load that a moved pin adds to
+  the buffer that it joins, which clocks that buffer's other registers
+  later, nor the route that follows, which lays every net again. It checks
+  no clock slew at a moved pin. On run make-signoff-11 these gave the two
+  misses in Status.
 - A route of the changed nets alone after an ECO stopped with DRT-1231 (a
   pin without access point) on scan nets that had not changed (runs
   top-eco-1 and top-eco-flat-1); the cause is not understood. The ECO
@@ -151,18 +161,14 @@ Besides the top's sign-off (see Status):
   route step, which `make` does not call, and `flow/rxc_top/retired/`
   keeps the list of nets by name that `flow/rxc_top/eco_route_nets.txt`
   held at commit 58120e1, where it runs.
-- The clock tree builder leaves branch buffers with too many registers
-  (24 pins at 89.6 ps of clock slew at the typical corner against 60 ps on
-  run make-signoff-10's routed layout); the ECO round splits those nets, and
-  the clustering is not changed.
-- The flat-timing round's repeaters are judged before routing on the
-  placement estimate of the changed nets, which read the worst unchanged
-  path 92 ps better than sign-off's extraction on the former RTL's layout
-  (long wires into the partition pins run on M2 and M4). Only the routed,
-  extracted result counts. The round's register moves bring clocks
-  earlier: the core tree's skew across the levels was 93.5 ps against
-  100 ps on the former RTL's layout; the round keeps each moved pin within
-  95 ps of the latest.
+- The clock tree builder leaves branch buffers with too many registers,
+  some far from them (24 pins at 89.6 ps of clock slew at the typical
+  corner against 60 ps on run make-signoff-11's routed layout, before the
+  ECO round); the ECO round splits those nets, and the clustering is not
+  changed.
+- A sign-off run that feeds an ECO round writes its parasitics with the
+  time in their header, so when that run is made again the round and every
+  stage after it run again, with the same result.
 - The threshold-voltage round's rule for the partition clock pins (a pin
   more than 2 ps after the mean of the four gets a faster driver) moved all
   three later pins over two rounds on run top-eco-vt-1, not only the latest.
