@@ -30,7 +30,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) scripts/gen_cases.py --out build/cases-check
-	diff -r -x "*.rst" -x bad_floorplan tests/cases build/cases-check
+	diff -r -x "*.rst" -x bad_floorplan -x eco_flat tests/cases build/cases-check
 
 # function
 bench-lane:
@@ -47,6 +47,7 @@ xcheck:
 check-selftest:
 	scripts/check_floorplan_selftest.sh
 	flow/common/run_when_changed_selftest.sh
+	$(PYTHON) flow/rxc_top/eco_flat_selftest.py
 
 check-lane: lane-place
 	scripts/check_floorplan.py rxc_lane build/flow/rxc_lane/4_place.odb
@@ -141,9 +142,9 @@ signoff:
 	@# the flat-timing ECO round reads the netlist and parasitics of the threshold-voltage round's layout from a run of the slack, clocks and parasitics checks
 	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_vt,$(top_layout),$(comma)parasitics)
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt,top flat-timing ECO round and its GDS)
-	@# the second threshold-voltage round reads the parasitics of the flat-timing round's layout from a run of the slack and clocks checks
-	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_flat,$(top_layout))
-	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt TOP_FLAT_VT_PARASITICS=build/signoff/rxc_top_after_flat/parasitics,top second threshold-voltage round and its GDS)
+	@# the second threshold-voltage round reads the netlist and parasitics of the flat-timing round's layout from a run of the slack, clocks and parasitics checks
+	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_flat,$(top_layout),$(comma)parasitics)
+	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt TOP_FLAT_VT_SIGNOFF=build/signoff/rxc_top_after_flat,top second threshold-voltage round and its GDS)
 	@$(call signoff_step,$(call signoff_counted,rxc_top,build/signoff/rxc_top,$(top_layout)),signoff run rxc_top)
 	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
 	@$(call signoff_step,$(MAKE) scan-shift,scan shift through every chain)

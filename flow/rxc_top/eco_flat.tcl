@@ -17,10 +17,7 @@ source [file dirname [info script]]/load.tcl
 # The move step also puts a repeater half-way along each long top-level
 # wire that eco_flat.py lists on the paths that the moves leave short: a
 # BUFx6f takes the wire's far load, so each half of the wire carries less
-# delay and the load, often a partition pin, gets a sharp edge. A clock
-# buffer that stands far from every load of a net that a moved pin joined
-# moves to the middle of those loads, so that no register clock pin sits at
-# the end of a long clock wire.
+# delay and the load, often a partition pin, gets a sharp edge.
 #
 # A register clocked earlier gives less hold to the paths that it launches,
 # so the hold steps repair hold afterwards at each mode and corner that
@@ -57,9 +54,6 @@ set hold_margin 3.0
 # the unhold step takes the hold buffers off setup paths under this slack
 # at the slow corner (ps)
 set unhold_margin 0.0
-# a clock buffer farther than this from every load of a net that a moved
-# pin joined moves to the middle of those loads (um, Manhattan)
-set driver_reach 40.0
 # the repeater, and the delay cells for scan inputs, shortest first
 set repeater_cell BUFx6f_ASAP7_75t_L
 set scan_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -341,7 +335,6 @@ if {$step eq "unhold"} {
 } elseif {$step eq "move"} {
   global_route -start_incremental
   set moves 0
-  set move_nets {}
   foreach line [list_lines $::env(TOP_FLAT_MOVES) 3] {
     lassign $line register level name
     set inst [$block findInst [db_name $register]]
@@ -362,7 +355,6 @@ if {$step eq "unhold"} {
     take_wires $old
     take_wires $net
     puts "eco flat: $register clock pin from [$old getName] to $name ($level buffers up)"
-    lappend move_nets $net
     incr moves
   }
   puts "eco flat: $moves registers moved"
@@ -428,56 +420,9 @@ if {$step eq "unhold"} {
     incr repeaters
   }
 
-  # A clock buffer that stands more than driver_reach from every load of a
-  # net that a moved pin joined moves to the middle of those loads, so that
-  # the long wire ends at the buffer's input and not at register clock pins.
-  # On run make-signoff-11 u_command.read_index_q moved onto a net whose
-  # BUFx12f stood about 85 um from all three of its loads, and sign-off read
-  # 61.5 ps of slew at the typical corner at that clock pin, against the
-  # clocks check's limit of 60 ps.
-  set drivers 0
-  foreach net [lsort -unique $move_nets] {
-    set driver {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        lappend driver $iterm
-      } else {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $driver] != 1 || [llength $loads] == 0} {
-      error "eco flat: [$net getName] has [llength $driver] drivers and [llength $loads] loads"
-    }
-    set inst [[lindex $driver 0] getInst]
-    lassign [[lindex $driver 0] getAvgXY] ok x0 y0
-    set nearest {}
-    set x1 0
-    set y1 0
-    foreach load $loads {
-      lassign [$load getAvgXY] ok x y
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-      set x1 [expr {$x1 + $x / double([llength $loads])}]
-      set y1 [expr {$y1 + $y / double([llength $loads])}]
-    }
-    set units [$block getDbUnitsPerMicron]
-    if {$nearest <= $driver_reach * $units} {
-      continue
-    }
-    set box [$inst getBBox]
-    $inst setLocation [expr {int($x1 - [$box getDX] / 2)}] [expr {int($y1 - [$box getDY] / 2)}]
-    set_placement_padding -instances [sta::find_instance [$inst getName]] -left 1 -right 1
-    puts [format "eco flat: clock buffer %s of %s moved from %.1f %.1f um to the middle of its %d loads, %.1f %.1f um (nearest load %.1f um away)" \
-            [$inst getName] [$net getName] [expr {$x0 / double($units)}] [expr {$y0 / double($units)}] [llength $loads] \
-            [expr {$x1 / double($units)}] [expr {$y1 / double($units)}] [expr {$nearest / double($units)}]]
-    incr drivers
-  }
-  if {$repeaters || $drivers} {
+  if {$repeaters} {
     set changed_cells [legalize_changed $cells]
-    puts "eco flat: $repeaters repeaters placed, $drivers clock buffers moved, $changed_cells cells new or moved"
+    puts "eco flat: $repeaters repeaters placed, $changed_cells cells new or moved"
   }
   global_route -end_incremental
 } else {

@@ -14,6 +14,8 @@
 #   LATEST arrival_ps pin                 (the latest core_clk arrival at a
 #                                          register or memory clock pin, which
 #                                          bounds a move by the skew limit)
+#   CLOCKPIN, NET, PIN and BELOW          (the clock nets that the moves
+#                                          change; see below)
 #   and, between PATHS BEGIN and PATHS END, the full report of each failing
 #   path with each pin's load, slew and net, from which eco_flat.py reads
 #   the wires along it
@@ -62,6 +64,7 @@ foreach end $ends {
   dict set launches $register [list [expr {min($low, $slack)}] [incr count]]
 }
 
+set tap_nets [dict create]
 dict for {register entry} $launches {
   lassign $entry low count
   set cell [get_cells $register]
@@ -96,7 +99,116 @@ dict for {register entry} $launches {
     set above [get_nets -of_objects $input]
     puts [format "TAP %s %d %s %s %.1f" $register $level [get_full_name $above] \
             [get_full_name $buffer] [get_property $input arrival_max_rise]]
+    dict set tap_nets [get_full_name $above] $above
     set pin $input
+  }
+}
+
+# The clock nets that the moves change. A clock pin that joins a tap net
+# adds its pin and a wire to that net's load, so the net's driver, and every
+# register and memory clocked below it, comes later; the net that it leaves
+# loses a load, so everything clocked below that net comes earlier. For each
+# tap net and each launching register's own clock net: the driver and its
+# drive resistance (ps a fF of added load), the slew at each of the net's
+# pins, and each register or memory clocked below it with the worst setup
+# slack of the paths that it launches and of those that it captures.
+#   CLOCKPIN register clock_pin cap_fF net
+#   NET net driver_pin drive_kohm         (drive "-": not a library cell)
+#   PIN net pin slew_ps
+#   BELOW net cell launch_ps capture_ps   (1e9: no such path)
+proc lib_pin_of {pin} {
+  set cell [get_cells -of_objects $pin]
+  return [get_lib_pins -quiet */[get_property $cell ref_name]/[get_property $pin lib_pin_name]]
+}
+
+proc worst_slack {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && [string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# the registers and memories clocked below a net, through buffers,
+# inverters, clock gates and partition ports
+proc clocked_below {net} {
+  set cells {}
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin is_hierarchical]} {
+        set inner [get_nets -quiet [get_full_name $pin]]
+        if {$inner ne ""} {
+          lappend nets $inner
+        }
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set ref [get_property $cell ref_name]
+      if {[regexp {^(BUF|INV|HB|ICG|CKINV)} $ref]} {
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          set out_net [get_nets -quiet -of_objects $out]
+          if {$out_net ne ""} {
+            lappend nets $out_net
+          }
+        }
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+set clock_nets [dict create]
+dict for {register entry} $launches {
+  set clock_pin [get_pins -of_objects [get_cells $register] -filter "lib_pin_name == CLK"]
+  set net [get_nets -of_objects $clock_pin]
+  puts [format "CLOCKPIN %s %s %.4f %s" $register [get_full_name $clock_pin] \
+          [get_property [lib_pin_of $clock_pin] capacitance] [get_full_name $net]]
+  dict set clock_nets [get_full_name $net] $net
+}
+foreach {name net} $tap_nets {
+  dict set clock_nets $name $net
+}
+dict for {name net} $clock_nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set drive -
+  set driver_name -
+  if {[llength $driver] == 1} {
+    set driver_name [get_full_name $driver]
+    set lib_pin [lib_pin_of $driver]
+    if {$lib_pin ne ""} {
+      set drive [format %.4f [get_property $lib_pin drive_resistance]]
+    }
+  }
+  puts "NET $name $driver_name $drive"
+  foreach pin [get_pins -quiet -of_objects $net] {
+    puts [format "PIN %s %s %.2f" $name [get_full_name $pin] [get_property $pin slew_max]]
+  }
+  foreach cell [clocked_below $net] {
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property $pin is_clock]} {
+        lappend inputs $pin
+      }
+    }
+    puts [format "BELOW %s %s %.1f %.1f" $name [get_full_name $cell] [worst_slack $outputs] [worst_slack $inputs]]
   }
 }
 

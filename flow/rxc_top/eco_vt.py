@@ -7,7 +7,9 @@ slack of every cell, then one hold session for each mode and corner that
 sign-off times (func and shift; slow, typical and fast), which move cells on
 failing hold paths to a slower one. A cell moves in one direction only, so
 the rounds end; they stop when a round's hold sessions find nothing to do,
-or after --rounds rounds. The last setup session writes the database. The
+or after --rounds rounds. The last setup session writes the database. A
+seed (--seed) gives swaps that the sessions apply first and count as their
+own, so that a seeded cell is barred from the other direction. The
 report lists every session's figures before and after its swaps; the last
 round's hold sessions give the figures of the result at each mode and
 corner, and its setup session those of func at the slow corner.
@@ -86,6 +88,8 @@ def main():
     parser.add_argument("--parasitics", required=True, help="sign-off's parasitics folder of that layout")
     parser.add_argument("--jobs", type=int, default=6, help="hold sessions at once")
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--seed", help="swaps to apply first, in the form of a session's swap list "
+                        "(the flat step's, eco_flat_vt.py)")
     args = parser.parse_args()
     build = os.environ["TOP_BUILD"]
     for name in ("SS.spef", "TT.spef", "FF.spef"):
@@ -97,7 +101,9 @@ def main():
     report_path = os.path.join(build, args.output + ".rpt")
     report = [f"threshold-voltage ECO round on {args.input}, parasitics {args.parasitics}"]
 
-    swaps = {}
+    swaps = read_swaps(args.seed) if args.seed else {}
+    if args.seed:
+        report += [f"seed: {len(swaps)} cells faster from {args.seed}"]
     swaps_file = os.path.join(state, "swaps_0.txt")
     write_swaps(swaps_file, swaps)
     slack_file = os.path.join(state, "setup_slack.txt")

@@ -158,11 +158,15 @@ top_flat_session_deps := flow/rxc_top/eco_flat.py flow/rxc_top/eco_flat_paths.tc
   $(TOP_FLAT_SIGNOFF)/parasitics/SS.spef $(TOP_FLAT_SIGNOFF)/layout/final.v \
   $(TOP_FLAT_LANE)/layout/final.v $(TOP_FLAT_LANE)/parasitics/SS.spef
 top-eco-flat: top-eco-vt
+	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_clock_pins.txt \
+	  "TOP_BUILD=$(top_build) TOP_FLAT_IN=5_eco_vt TOP_FLAT_PLACES=$(top_build)/5_eco_flat_clock_pins.txt \
+	   $(top_openroad) -log $(top_build)/5_eco_flat_clock_pins.log flow/rxc_top/eco_flat_clock_pins.tcl" \
+	  $(top_build)/5_eco_vt.odb flow/rxc_top/eco_flat_clock_pins.tcl
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_moves.txt \
 	  "python3 flow/rxc_top/eco_flat.py --top $(TOP_FLAT_SIGNOFF) --lane $(TOP_FLAT_LANE) \
 	     --work $(top_build)/eco_flat --moves $(top_build)/5_eco_flat_moves.txt \
-	     --repeaters $(top_build)/5_eco_flat_repeaters.txt" \
-	  $(top_build)/5_eco_vt.odb $(top_flat_session_deps)
+	     --repeaters $(top_build)/5_eco_flat_repeaters.txt --clock-pins $(top_build)/5_eco_flat_clock_pins.txt" \
+	  $(top_build)/5_eco_vt.odb $(top_build)/5_eco_flat_clock_pins.txt $(top_flat_session_deps)
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_shift_slow.odb \
 	  "$(call top_flat_run,unhold,5_eco_vt,5_eco_flat_unhold,func,slow) \
 	   && $(call top_flat_run,move,5_eco_flat_unhold,5_eco_flat_move) \
@@ -181,25 +185,33 @@ top-eco-flat: top-eco-vt
 	  $(top_build)/5_eco_flat_shift_slow.odb flow/rxc_top/eco_route.tcl flow/rxc_top/eco_flat_route_nets.txt flow/rxc_top/load.tcl $(top_common)
 
 # The second threshold-voltage round, on the flat-timing round's routed
-# layout and sign-off's parasitics of its final stage
-# (TOP_FLAT_VT_PARASITICS): the flat-timing round's route lays every net
-# again, and the paths that it leaves short at the slow corner, or at hold,
-# get the same swaps as in the first round, with no route after them. A
-# clock step first gives each clock buffer that the flat-timing round moved,
-# and the driver of its input net, the SLVT flavour (eco_clock_vt.tcl says
-# why). The final stage takes the result with TOP_ROUTED=5_eco_flat_vt.
-TOP_FLAT_VT_PARASITICS ?= build/signoff/rxc_top_after_flat/parasitics
+# layout and sign-off's netlist and parasitics of its final stage
+# (TOP_FLAT_VT_SIGNOFF, a sign-off run's folder that holds the parasitics
+# check's netlist): the flat-timing round's route lays every net again, and
+# the paths that it leaves short at the slow corner, or at hold, get the
+# same swaps as in the first round, with no route after them. A flat step
+# first (eco_flat_vt.py) gives the top cells on the paths that flat timing
+# across the levels reads short the SLVT flavour, and the round applies
+# those swaps ahead of its own sessions. The final stage takes the result
+# with TOP_ROUTED=5_eco_flat_vt.
+TOP_FLAT_VT_SIGNOFF ?= build/signoff/rxc_top_after_flat
 top-eco-flat-vt: top-eco-flat
+	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_vt_seed.txt \
+	  "python3 flow/rxc_top/eco_flat_vt.py --top $(TOP_FLAT_VT_SIGNOFF) --lane $(TOP_FLAT_LANE) \
+	     --work $(top_build)/eco_flat_vt --seed $(top_build)/5_eco_flat_vt_seed.txt \
+	     > $(top_build)/5_eco_flat_vt_seed.log 2>&1 || { cat $(top_build)/5_eco_flat_vt_seed.log; exit 1; }" \
+	  $(top_build)/5_eco_flat.odb flow/rxc_top/eco_flat_vt.py flow/rxc_top/eco_flat_vt_paths.tcl scripts/own_sta.py \
+	  scripts/own_sta_design.tcl flow/common/strict_sdc.tcl flow/rxc_top/func.sdc flow/rxc_lane/func.sdc \
+	  $(TOP_FLAT_VT_SIGNOFF)/parasitics/SS.spef $(TOP_FLAT_VT_SIGNOFF)/layout/final.v \
+	  $(TOP_FLAT_LANE)/layout/final.v $(TOP_FLAT_LANE)/parasitics/SS.spef
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_vt.odb \
-	  "TOP_BUILD=$(top_build) TOP_CLOCK_VT_IN=5_eco_flat TOP_CLOCK_VT_OUT=5_eco_flat_clk \
-	   TOP_CLOCK_VT_MOVES=$(top_build)/5_eco_flat_move.log \
-	   $(top_openroad) -log $(top_build)/5_eco_flat_clk.log flow/rxc_top/eco_clock_vt.tcl \
-	   && TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
-	   python3 flow/rxc_top/eco_vt.py --input 5_eco_flat_clk --output 5_eco_flat_vt --parasitics $(TOP_FLAT_VT_PARASITICS) --jobs 6" \
-	  $(top_build)/5_eco_flat.odb $(top_build)/5_eco_flat_move.log flow/rxc_top/eco_clock_vt.tcl \
+	  "TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
+	   python3 flow/rxc_top/eco_vt.py --input 5_eco_flat --output 5_eco_flat_vt --parasitics $(TOP_FLAT_VT_SIGNOFF)/parasitics \
+	     --seed $(top_build)/5_eco_flat_vt_seed.txt --jobs 6" \
+	  $(top_build)/5_eco_flat.odb $(top_build)/5_eco_flat_vt_seed.txt \
 	  flow/rxc_top/eco_vt.py flow/rxc_top/eco_vt.tcl flow/rxc_top/clocks.tcl $(top_common) \
 	  flow/rxc_top/func.sdc flow/rxc_top/shift.sdc $(top_lane_views) $(top_lane_abstract)/rxc_lane_typical.lib \
-	  $(addprefix $(TOP_FLAT_VT_PARASITICS)/,SS.spef TT.spef FF.spef)
+	  $(addprefix $(TOP_FLAT_VT_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef)
 
 # final layout with its reports in both modes
 # (each layout's final stage and GDS are kept, so that make signoff, which

@@ -1,3 +1,10 @@
+# Kept as a record; it runs nowhere now. At commits 11a17ca and 22b5412 it
+# was the clock step of the second threshold-voltage round, for the clock
+# buffer that the flat-timing round's move step moved then
+# (eco_flat_clock_buffer_move.tcl beside this file); the round's choice of
+# moves now keeps clock pins off nets with a long clock wire, and no buffer
+# moves.
+#
 # Clock step of the second threshold-voltage round, on the flat-timing
 # round's routed layout. The flat-timing round moves a clock buffer that
 # stands far from all its loads to the middle of them (eco_flat.tcl), so its
