@@ -146,7 +146,7 @@ signoff:
 	@$(call signoff_feed,rxc_top,build/signoff/rxc_top_after_flat,$(top_layout),$(comma)parasitics)
 	@$(call signoff_step,$(MAKE) top-gds TOP_ROUTED=5_eco_flat_vt TOP_ECO_PARASITICS=build/signoff/rxc_top_before_eco/parasitics TOP_VT_PARASITICS=build/signoff/rxc_top_after_eco/parasitics TOP_FLAT_SIGNOFF=build/signoff/rxc_top_after_vt TOP_FLAT_VT_SIGNOFF=build/signoff/rxc_top_after_flat,top second threshold-voltage round and its GDS)
 	@$(call signoff_step,$(call signoff_counted,rxc_top,build/signoff/rxc_top,$(top_layout)),signoff run rxc_top)
-	@$(call signoff_step,$(MAKE) own-checks,flat timing clock tree Gray buses cell mix)
+	@$(call signoff_step,$(MAKE) own-checks,flat timing clock trees clock slew Gray buses cell mix)
 	@$(call signoff_step,$(MAKE) scan-shift,scan shift through every chain)
 	@$(call signoff_step,$(MAKE) xcheck,four-state reset simulation)
 	@echo "make signoff:"; cat $(signoff_status)

@@ -5,10 +5,10 @@ Several checks of the project's own sit beside the sign-off. The floorplan
 check reads a placed database of either level and compares it with the
 floorplan, scan and routing targets of the specification. The reset check is
 a short four-state simulation of ``rxc_top`` that looks for unknown values on
-the control outputs after reset. Four timing-side checks read the final
+the control outputs after reset. Five timing-side checks read the final
 layouts of both levels for what the sign-off does not judge: timing across
-the hierarchy, the clock trees of both levels together, the Gray pointer
-buses and the cell mix. Each check prints one verdict line, exits non-zero on
+the hierarchy, the clock trees of both levels together, the slew at every
+pin of those trees, the Gray pointer buses and the cell mix. Each check prints one verdict line, exits non-zero on
 failure and fails when it cannot run, for example when a file is missing or a
 setting cannot be read. Each has a self-test that runs it on bad inputs and
 requires it to fail.
@@ -244,10 +244,11 @@ unknown.
 Timing-side checks
 ------------------
 
-The flat timing, clock tree and Gray bus checks read the folders that a whole
-``signoff run`` leaves for each level, ``build/signoff/rxc_lane`` and
-``build/signoff/rxc_top``. Each holds the netlist ``layout/final.v`` and the
-extracted parasitics ``parasitics/SS.spef`` and ``parasitics/FF.spef``. Each
+The flat timing, clock tree, clock slew and Gray bus checks read the folders
+that a whole ``signoff run`` leaves for each level, ``build/signoff/rxc_lane``
+and ``build/signoff/rxc_top``. Each holds the netlist ``layout/final.v`` and
+the extracted parasitics ``parasitics/SS.spef``, ``parasitics/TT.spef`` (read
+by the clock slew check alone) and ``parasitics/FF.spef``. Each
 corner is timed in an OpenSTA session of its own, on one thread, because
 generated-clock latencies mix when several corners are loaded.
 
@@ -260,12 +261,15 @@ generated-clock latencies mix when several corners are loaded.
    * - slow
      - the kit's SS views of LVT, RVT and SLVT cells
      - ``SS.spef``
+   * - typical
+     - the kit's TT views
+     - ``TT.spef``
    * - fast
      - the kit's FF views
      - ``FF.spef``
 
-The kit has one set of extraction rules, which serves both corners. The
-memories have one typical view, which is read at both corners as well. The clock
+The kit has one set of extraction rules, which serves every corner. The
+memories have one typical view, which is read at every corner as well. The clock
 gates' sequential Liberty is read from a copy in the check's work folder
 with the condition on the falling-only arc removed, as the sign-off does,
 because OpenSTA would otherwise let that condition disable the default arc of
@@ -284,8 +288,9 @@ partly annotated, and the first few are listed.
      - the level folders, ``build/signoff/rxc_lane`` and
        ``build/signoff/rxc_top`` by default (the Gray bus check reads the
        partition only)
-   * - ``--corner slow|fast``
-     - one corner only, both by default (may be repeated)
+   * - ``--corner slow|typical|fast``
+     - one corner only (may be repeated); slow and fast by default, and
+       the typical corner as well for the clock slew check
    * - ``--work DIR``
      - session scripts, logs and Liberty copies, under
        ``build/checks/own`` by default
@@ -365,6 +370,40 @@ counts to the partition.
      - at most 350 ps
      - at most 80 ps
 
+Clock slew
+~~~~~~~~~~
+
+``scripts/check_clock_slew.py`` loads the same flat design in ``func`` and in
+``shift``, each at the slow, typical and fast corners (six sessions, each on
+sign-off's parasitics of that corner). From each clock's source it follows
+the clock through every cell whose output the clock reaches (buffers,
+inverters, clock gates, the scan clock muxes and the partitions' ports) to
+the register and memory clock pins, and reads the slew at every pin on the
+way. The constraints set no slew limit of their own on clock paths, so two
+limits apply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - corners
+     - at most
+     - source of the limit
+   * - every pin of the clock trees
+     - slow, typical, fast
+     - 320 ps
+     - the constraints' ``set_max_transition``
+   * - register and memory clock pins, both levels
+     - typical
+     - 60 ps
+     - sign-off's clock slew limit, which it applies to the top's own
+       register clock pins
+
+The worst slew of the trees and of the clock pins is reported at every
+corner and mode, the clock pins' at the slow and fast corners without a
+limit. The check fails when no clock source reaches a net or no register
+clock pin is reached.
+
 Gray buses
 ~~~~~~~~~~
 
@@ -427,7 +466,7 @@ Bad inputs
 ``scripts/own_checks_selftest.py`` writes development inputs from the placed
 databases into ``build/checks/own/selftest/inputs`` (``--inputs DIR`` takes
 existing ones) and runs every check on them once at the slow corner, the
-flat timing in ``func`` and in ``shift``. It then makes one bad copy at a time and runs
+flat timing in ``func`` and in ``shift``, the clock slew in ``func``. It then makes one bad copy at a time and runs
 the check on it. The check must fail with the line given below, and the run
 on the unchanged inputs must not show that line, so that the failure comes
 from the change. The bit used is ``u_buffer_read.u_write_sync.stage[3]`` and
@@ -474,6 +513,10 @@ about half an hour.
      - the leaf's clock pin behind 16 extra buffers, with lumped parasitics
        on the new nets
      - lane clock insertion at the leaf
+   * - ``clock_slew_heavy_net``
+     - clock slew
+     - the leaf's clock net's capacitance multiplied by 10,000
+     - func slow: tree pins in a partition over 320 ps
    * - ``cells_slvt_heavy``
      - cell mix
      - a third of the partition's cells swapped to SLVT in a copy of the
@@ -492,13 +535,15 @@ Make targets
 
    * - target
      - runs
-   * - ``check-flat``, ``check-clocks``, ``check-gray``, ``check-cells``
+   * - ``check-flat``, ``check-clocks``, ``check-clock-slew``,
+       ``check-gray``, ``check-cells``
      - one check on the sign-off runs' folders and the final databases
    * - ``own-checks``
-     - all four, each to its end, failing if any fails
+     - all five, each to its end, failing if any fails
    * - ``own-checks-placed``
-     - all four on development inputs, from ``4_place`` unless
-       ``OWN_LANE_STAGE`` or ``OWN_TOP_STAGE`` names another stage
+     - all five on development inputs (the clock slew at the slow and fast
+       corners), from ``4_place`` unless ``OWN_LANE_STAGE`` or
+       ``OWN_TOP_STAGE`` names another stage
    * - ``own-checks-selftest``
      - the self-test
 

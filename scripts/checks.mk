@@ -1,4 +1,4 @@
-.PHONY: own-checks check-flat check-clocks check-gray check-cells \
+.PHONY: own-checks check-flat check-clocks check-clock-slew check-gray check-cells \
         own-checks-placed own-checks-selftest
 
 # own timing-side checks on the sign-off runs' folders and the final databases
@@ -7,6 +7,9 @@ check-flat:
 
 check-clocks:
 	scripts/check_clock_tree.py
+
+check-clock-slew:
+	scripts/check_clock_slew.py
 
 check-gray:
 	scripts/check_gray_bus.py
@@ -19,6 +22,7 @@ own-checks:
 	status=0; \
 	scripts/check_flat_timing.py || status=1; \
 	scripts/check_clock_tree.py || status=1; \
+	scripts/check_clock_slew.py || status=1; \
 	scripts/check_gray_bus.py || status=1; \
 	scripts/check_cell_mix.py || status=1; \
 	exit $$status
@@ -34,6 +38,7 @@ own-checks-placed:
 	status=0; \
 	scripts/check_flat_timing.py --lane $(own_placed)/rxc_lane --top $(own_placed)/rxc_top || status=1; \
 	scripts/check_clock_tree.py --lane $(own_placed)/rxc_lane --top $(own_placed)/rxc_top || status=1; \
+	scripts/check_clock_slew.py --corner slow --corner fast --lane $(own_placed)/rxc_lane --top $(own_placed)/rxc_top || status=1; \
 	scripts/check_gray_bus.py --lane $(own_placed)/rxc_lane || status=1; \
 	scripts/check_cell_mix.py --lane build/flow/rxc_lane/$(OWN_LANE_STAGE).odb \
 	  --top build/flow/rxc_top/$(OWN_TOP_STAGE).odb || status=1; \

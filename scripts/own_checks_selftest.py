@@ -198,12 +198,14 @@ def main():
     flat = [sys.executable, str(SCRIPTS / "check_flat_timing.py"), *corner, "--mode", "func"]
     flat_shift = [sys.executable, str(SCRIPTS / "check_flat_timing.py"), *corner, "--mode", "shift"]
     clocks = [sys.executable, str(SCRIPTS / "check_clock_tree.py"), *corner]
+    slew = [sys.executable, str(SCRIPTS / "check_clock_slew.py"), *corner, "--mode", "func"]
     gray = [sys.executable, str(SCRIPTS / "check_gray_bus.py"), *corner]
     cells = [sys.executable, str(SCRIPTS / "check_cell_mix.py")]
     base = {}
     for name, command in (("flat", flat + ["--lane", str(lane), "--top", str(top)]),
                           ("flat_shift", flat_shift + ["--lane", str(lane), "--top", str(top)]),
                           ("clocks", clocks + ["--lane", str(lane), "--top", str(top)]),
+                          ("clock_slew", slew + ["--lane", str(lane), "--top", str(top)]),
                           ("gray", gray + ["--lane", str(lane)]),
                           ("cells", cells + ["--lane", str(ROOT / "build/flow/rxc_lane/4_place.odb"),
                                              "--top", str(ROOT / "build/flow/rxc_top/4_place.odb")])):
@@ -286,6 +288,17 @@ def main():
                                  "--work", str(moved / "work")],
                        rf"^FAIL clocks {args.corner}: lane_rclk\d from u_lane\d/lane_rclk .* at u_lane\d/"
                        + re.escape(LANE_LEAF) + "/CLK", base["clocks"])
+
+    # clock slew: a leaf clock net of the partition with its wire capacitance
+    # multiplied by 10,000
+    leaf_net = names(net_of(lane_netlist, LANE_LEAF, "CLK"))
+    heavy_clock = out / "heavy_clock_net"
+    level_copy(lane, heavy_clock / "rxc_lane", spefs={spef_file: heavier_net(lane_spef, leaf_net, 1e4)})
+    runner.expect_fail("clock_slew_heavy_net",
+                       slew + ["--lane", str(heavy_clock / "rxc_lane"), "--top", str(top),
+                               "--work", str(heavy_clock / "work")],
+                       rf"^FAIL clock slew func {args.corner}: tree: worst \S+ ps at u_lane\d/\S+ of \d+ pins: "
+                       r"[1-9]\d* pins over 320 ps", base["clock_slew"])
 
     # cell mix
     heavy = out / "slvt_heavy"

@@ -10,7 +10,7 @@ KIT = FLOW_HOME / "platforms" / "asap7" / "lib" / "NLDM"
 SIGNOFF = ROOT / "build" / "signoff"
 
 # corner, kit process and parasitics file of each sign-off corner
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 VTS = ("LVT", "RVT", "SLVT")
 MEMORIES = ("fakeram_32x46", "fakeram7_64x256", "fakeram_256x64")
 LANES = tuple(f"u_lane{index}" for index in range(4))
