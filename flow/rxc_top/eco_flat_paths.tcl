@@ -174,6 +174,31 @@ proc clocked_below {net} {
   return $cells
 }
 
+# the slew at a pin; at a partition's port, the worst at the leaf pins
+# that the port's inner net reaches, since sta reads none at the port
+proc pin_slew {pin} {
+  if {![get_property $pin is_hierarchical]} {
+    return [get_property $pin slew_max]
+  }
+  set worst ""
+  set inner [get_nets -quiet [get_full_name $pin]]
+  if {$inner ne ""} {
+    foreach leaf [get_pins -quiet -of_objects $inner] {
+      if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"} {
+        set slew [get_property $leaf slew_max]
+        if {$worst eq "" || $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "no leaf pin behind the partition port [get_full_name $pin]"
+  }
+  return $worst
+}
+
+set cell_slacks [dict create]
 set clock_nets [dict create]
 dict for {register entry} $launches {
   set clock_pin [get_pins -of_objects [get_cells $register] -filter "lib_pin_name == CLK"]
@@ -198,17 +223,21 @@ dict for {name net} $clock_nets {
   }
   puts "NET $name $driver_name $drive"
   foreach pin [get_pins -quiet -of_objects $net] {
-    puts [format "PIN %s %s %.2f" $name [get_full_name $pin] [get_property $pin slew_max]]
+    puts [format "PIN %s %s %.2f" $name [get_full_name $pin] [pin_slew $pin]]
   }
   foreach cell [clocked_below $net] {
-    set outputs [get_pins -of_objects $cell -filter "direction == output"]
-    set inputs {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {![get_property $pin is_clock]} {
-        lappend inputs $pin
+    set cell_name [get_full_name $cell]
+    if {![dict exists $cell_slacks $cell_name]} {
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      set inputs {}
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+          lappend inputs $pin
+        }
       }
+      dict set cell_slacks $cell_name [format "%.1f %.1f" [worst_slack $outputs] [worst_slack $inputs]]
     }
-    puts [format "BELOW %s %s %.1f %.1f" $name [get_full_name $cell] [worst_slack $outputs] [worst_slack $inputs]]
+    puts "BELOW $name $cell_name [dict get $cell_slacks $cell_name]"
   }
 }
 
