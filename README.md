@@ -22,10 +22,11 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 The figures below come from the runs named beside them, and
 `runs/README.rst` gives each run's commit. The top's come from run
-make-signoff-11: `make signoff` on commit 343bdbb, which builds the
-flat-timing round's layout without the clock buffer move of commit 90f4532
-and without the second threshold-voltage round of the current commit
-(`runs/make-signoff-11.rst`).
+make-signoff-11: `make signoff` on commit 343bdbb, the last commit whose
+top layout was finished and signed off by a counted run
+(`runs/make-signoff-11.rst`). The current commit builds the top in another
+way from the threshold-voltage round's layout on (see below), and that
+layout has not been measured yet.
 
 Closed:
 
@@ -39,40 +40,47 @@ Closed:
 
 Open:
 
-- The top `rxc_top` is not signed off on the current RTL. Run
-  make-signoff-11 (`runs/make-signoff-11.rst`) measured three layouts of
-  the flat-timing round:
-  - Without the clock buffer move (commit 343bdbb): the counted run passed
-    28 checks and failed one, `clocks`: the clock slew at one of 4,707
-    register clock pins, `u_command.read_index_q`, is 61.5 ps at the
-    typical corner against 60 ps. The round moves that register's clock
-    pin one buffer up the tree, onto a net whose BUFx12f stands about
-    85 um from its loads. The run's other figures: func setup +7.2 ps
-    (slow), hold +8.7 ps (fast, func and shift), 147.99 mW; they are the
-    ones in `runs/signoff.csv`.
-  - With the move of that buffer to its loads (commit 90f4532): the slack
-    and clocks checks (`rxc_top_after_flat`) read func setup -12.2 ps at 4
-    endpoints (`u_command.read_index_q` into `u_result.dropped_q[0..3]`),
-    and port skew 47.36 ps against 47.05 ps at four port registers below
-    the moved buffer; the clock slew passed. The long wire now hangs on
-    the BUFx2 ahead of the buffer, and those registers are clocked later.
-  - The current commit adds a second threshold-voltage round after the
-    flat-timing round, whose clock step gives the moved buffer and its
-    driver the SLVT flavour; its layout has not yet been measured.
-  `signoff/pending` lists the misses of the last measured layout.
-- The project's flat timing check fails on the layout of commit 343bdbb:
-  func setup -7.3 ps at the slow corner (total -7.6 ps) from
-  `u_pass.current_pick[4]` into `u_lane2/pass_b[0]`, which sign-off, timing
-  the partition through its view, reads as met. The same path read
-  +32.4 ps on the layout before the flat-timing round. The round moved
-  `u_pass.current_pick[1]` onto the input net of its leaf buffer, whose
-  driver is a BUFx2 delay cell: that net's load rose from 2.7 to 6.4 fF
-  and every other register on the leaf, `current_pick[4]` among them, is
-  clocked 16.5 ps later. The round's route, which lays every net again,
-  added 7.2 fF to one net of the path (27 ps). The round's choice of moves
-  counts neither. The clock tree, Gray bus and cell mix checks, the scan
-  shift through every chain and the four-state reset check pass on that
-  layout.
+- The top `rxc_top` is **not signed off** on the current RTL. The last
+  finished layout is that of commit 343bdbb (run make-signoff-11, after the
+  flat-timing round). Its misses:
+  - sign-off: the counted run passed 28 checks and failed `clocks`, the
+    clock slew at one of 4,707 register clock pins,
+    `u_command.read_index_q`: 61.5 ps at the typical corner, in func and
+    shift, against 60 ps (`signoff/pending`). The round had moved that
+    register's clock pin onto a net whose BUFx12f stands about 85 um from
+    its loads.
+  - the project's flat timing check: func setup -7.3 ps at the slow corner
+    (total -7.6 ps) from `u_pass.current_pick[4]` into
+    `u_lane2/pass_b[0]`, which sign-off, timing the partition through its
+    view, reads as met. The path read +32.4 ps before the round. The round
+    moved `u_pass.current_pick[1]` onto the input net of its leaf buffer,
+    a BUFx2, whose load rose from 2.7 to 6.4 fF, so every other register
+    on the leaf, `current_pick[4]` among them, is clocked 16.5 ps later;
+    the round's route, which lays every net again, added 7.2 fF to one net
+    of the path (27 ps).
+  - the clock tree (insertion and skew), Gray bus and cell mix checks, the
+    scan shift through every chain and the four-state reset check passed
+    there. The clock slew check (`scripts/check_clock_slew.py`, every pin
+    of both levels' clock trees at each corner and mode) is newer than
+    that layout and has not run on a routed layout.
+- The current commit changes the flat-timing round and the rounds after it:
+  - the round's choice of clock pin moves (`flow/rxc_top/eco_flat.py`)
+    costs each move on the clock nets: the load that the moved pin and its
+    wire add to the tap net's driver, the later clock of every register and
+    memory below that net and the earlier one below the net that the pin
+    leaves, and the slew at the moved pin, and refuses a move that brings
+    another register under its target or that slew over 60 ps at the slow
+    corner;
+  - the clock buffer move of commit 90f4532 (which ran from 90f4532 and
+    again from a154a16 to 22b5412) and the second threshold-voltage
+    round's clock step (commits 11a17ca and 22b5412) are kept in
+    `flow/rxc_top/retired/` and run nowhere;
+  - the second threshold-voltage round gains a flat step
+    (`flow/rxc_top/eco_flat_vt.py`): the top cells on the paths that flat
+    timing reads under +5 ps after the round's route take the SLVT flavour
+    ahead of the round's own swaps.
+  Run make-signoff-12 builds it from an empty build on a new machine; see
+  `runs/make-signoff-12.rst` for how far it has come.
 - `make signoff` from an empty build takes longer than a working session
   on this machine kind (about nine hours; the top's three detailed routes
   take 65 to 80 minutes each on 14 threads). It resumes where it was
@@ -90,6 +98,7 @@ Open:
 | hold, rxc_top | at least 0 | +8.7 ps (func and shift, fast); flat across the levels +8.7 ps (func, fast) | make-signoff-11, counted run on 343bdbb and `check_flat_timing.py` on it |
 | core_clk insertion, skew (top root to all registers) | 600 ps, 100 ps | 584.3 ps, 85.3 ps at the slow corner (routed, extracted) | `check_clock_tree.py` on make-signoff-11's counted run on 343bdbb |
 | clock slew at register clock pins, rxc_top | at most 60 ps | **61.5 ps** at one of 4,707 pins (typical corner) | make-signoff-11, counted run on 343bdbb |
+| clock slew at every clock tree pin, both levels, each corner and mode | at most 320 ps; register clock pins at most 60 ps at the typical corner | not yet run on a routed layout | `check_clock_slew.py` |
 | lane clock insertion, skew (from the partition pin) | 350 ps, 80 ps | 268.2 ps, 25.9 ps at the slow corner | lane-final-4 |
 | Gray pointer bit delay, spread | 700 ps, 150 ps | 127.7 ps, 18.5 ps at the slow corner | `make check-gray` on signoff-lane-5 |
 | SLVT share of cells | at most 25% | 0.4% (rxc_lane, 283 of 64,572 cells); top 0.2% (49 of 23,548 cells) | `check_cell_mix.py` on make-signoff-11's final layouts (343bdbb) |
@@ -100,7 +109,7 @@ Open:
 The top's figures rest on the partition's timing views and on the memories'
 typical-only views, so they are estimates.
 
-The top's flow routes it and then takes it through three ECO rounds on
+The top's flow routes it and then takes it through four ECO rounds on
 sign-off's parasitics, each on the layout before it:
 
 - The ECO round (`flow/rxc_top/eco.tcl`) repairs shift hold one corner a
@@ -113,9 +122,13 @@ sign-off's parasitics, each on the layout before it:
 - The flat-timing round (`flow/rxc_top/eco_flat.py`) first takes hold
   buffers off the setup paths that the slow corner reads short, then, from
   a flat session of both netlists, moves launching top registers' clock
-  pins up the tree and puts repeaters half-way along long top-level wires
-  on the paths into the partitions that stay short, repairs hold one scene
-  a session, and routes every net again.
+  pins up the tree where the clock nets' model says that no other register
+  and no clock slew suffers, and puts repeaters half-way along long
+  top-level wires on the paths into the partitions that stay short,
+  repairs hold one scene a session, and routes every net again.
+- The second threshold-voltage round first gives the top cells on the
+  paths that flat timing reads short after that route the SLVT flavour
+  (`flow/rxc_top/eco_flat_vt.py`), then swaps as the first one does.
 
 Every round reads one mode and one corner a session, with the parasitics
 read before the constraints, as sign-off reads them.
@@ -148,11 +161,12 @@ Besides the top's sign-off (see Status):
   `make signoff` guards those paths, and the flat-timing ECO round is
   there to mend them.
 - The flat-timing round chooses its clock-pin moves and repeaters on the
-  layout before it, and counts neither the load that a moved pin adds to
-  the buffer that it joins, which clocks that buffer's other registers
-  later, nor the route that follows, which lays every net again. It checks
-  no clock slew at a moved pin. On run make-signoff-11 these gave the two
-  misses in Status.
+  layout before it. Its model of a move's clock net (drive resistance
+  times the added pin and wire capacitance, an Elmore stub, ln 9 for slew)
+  is an estimate, and the route that follows, which lays every net again,
+  is not counted at all; the second threshold-voltage round's flat step is
+  there for the paths that it leaves short. Neither has been measured on
+  a layout yet.
 - A route of the changed nets alone after an ECO stopped with DRT-1231 (a
   pin without access point) on scan nets that had not changed (runs
   top-eco-1 and top-eco-flat-1); the cause is not understood. The ECO
@@ -208,7 +222,7 @@ Besides the top's sign-off (see Status):
   locked ceiling.
 - The reset-minimum case covers lane 3's reset at minimum length only
   together with the others, because a case holds at most eight events.
-- The own checks' self-test (`make own-checks-selftest`, ten bad inputs)
+- The own checks' self-test (`make own-checks-selftest`, eleven bad inputs)
   runs on placed data.
 
 ## Using the repository
@@ -224,8 +238,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's unit tests, checks that the committed cases equal the
 generator's output, runs `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the four-state reset check and the floorplan check's
-self-test, takes the partition through placement and writes its abstract,
+at both levels, the four-state reset check, the floorplan check's
+self-test and that of the flat-timing round's choice of moves and of the
+second threshold-voltage round's flat step (`flow/rxc_top/eco_flat_selftest.py`),
+takes the partition through placement and writes its abstract,
 holds the placed partition to the floorplan and scan targets, synthesizes
 the top, and runs `signoff run --early` on the placed partition and the
 synthesized top.
@@ -235,13 +251,15 @@ and then at `rxc_top`, after each level's ECO rounds; only those two runs'
 verdicts count. Each ECO round reads the parasitics of a run of the slack
 and clocks checks alone on the layout before it: at the partition, its ECO
 round; at the top, the ECO round, the threshold-voltage round
-(`flow/rxc_top/eco_vt.py`) and the flat-timing ECO round
-(`flow/rxc_top/eco_flat.py`, `make top-eco-flat`), which reads that run's
-netlist as well. The partition's counted run goes beside the top's steps to
-GDS. Then come the project's own checks (`doc/checks.rst`):
-flat timing across the hierarchy, the clock trees of both levels together,
-the Gray pointer buses, the cell mix, the scan shift through every chain and
-the four-state reset simulation. It takes hours and runs outside CI. Every
+(`flow/rxc_top/eco_vt.py`), the flat-timing ECO round
+(`flow/rxc_top/eco_flat.py`, `make top-eco-flat`) and the second
+threshold-voltage round (`make top-eco-flat-vt`), the last two of which
+read that run's netlist as well. The partition's counted run goes beside
+the top's steps to GDS. Then come the project's own checks
+(`doc/checks.rst`): flat timing across the hierarchy, the clock trees of
+both levels together, the slew at every pin of those trees, the Gray
+pointer buses, the cell mix, the scan shift through every chain and the
+four-state reset simulation. It takes hours and runs outside CI. Every
 step runs, and the target fails at the end if any did; misses that are
 known stand in `signoff/pending`. A stopped `make signoff` resumes: a flow
 stage or sign-off run whose inputs have not changed is not run again, and
