@@ -42,7 +42,7 @@ while {[llength $queue]} {
   foreach pin [get_pins -quiet -of_objects $net] {
     if {[get_property $pin is_hierarchical]} {
       set inner [get_nets -quiet [get_full_name $pin]]
-      if {$inner ne ""} {
+      if {$inner ne "" && $inner ne "NULL"} {
         lappend queue $inner
       }
       continue
@@ -64,7 +64,7 @@ while {[llength $queue]} {
       if {[llength [get_property $out clocks]]} {
         dict set tree [get_full_name $out] [get_property $out slew_max]
         set out_net [get_nets -quiet -of_objects $out]
-        if {$out_net ne ""} {
+        if {$out_net ne "" && $out_net ne "NULL"} {
           lappend queue $out_net
         }
       }

@@ -21,9 +21,11 @@ is its drive resistance times that load, and the stub adds its own Elmore
 delay. A tap is taken only if
 - the register's own inputs keep the capture allowance (CAPTURE),
 - its clock stays within the skew limit of the latest clock pin,
-- the slew estimated at the moved pin (the slew at the tap net's nearest
-  pin, plus ln 9 times the driver's added delay and the stub's) stays within
-  SLEW_LIMIT, and
+- the slew estimated at the moved pin stays within sign-off's limit at the
+  typical corner (SLEW_LIMIT): the slew that a second session reads there
+  at the tap net's nearest pin, plus ln 9 times the driver's added delay at
+  the slow corner, with ln 9 times the stub's delay added in quadrature
+  (the PERI form of a ramp through an RC line), and
 - no register or memory clocked below the tap net, or below the net that
   the pin leaves, is brought under the target by the clock shift of all the
   moves chosen so far (or further under it, where it was under already).
@@ -44,6 +46,7 @@ net driver_pin {load_pin ...} wire_ps, the longest of those wires.
 """
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -71,8 +74,9 @@ WIRE_CAP = 0.16
 WIRE_RES = 0.0514
 # ln 9: the 10-90% transition of an RC step, a multiple of its delay
 SLEW_FACTOR = 2.2
-# Sign-off's clock slew limit, 60 ps at the typical corner, held here at the
-# slow corner, where every slew is larger.
+# Sign-off's clock slew limit, at the typical corner: a second session reads
+# the tap nets' slews there, and the slow corner's added delays, the larger,
+# stand for the typical corner's.
 SLEW_LIMIT = 60.0
 # repeaters: on paths still under REPEAT_BELOW after the moves, on each wire
 # of REPEAT_WIRE or more, in ps
@@ -163,8 +167,9 @@ def number(text, what):
         raise CannotRun(f"the flat session gave {what} as {text}")
 
 
-def choose_moves(lines, places, earliest, log=print):
-    """The moves (register, level, net) and each moved register's gain in ps, from the session's lines."""
+def choose_moves(lines, places, earliest, log=print, typical_lines=None):
+    """The moves (register, level, net) and each moved register's gain in ps, from the session's lines;
+    the slews of the tap nets' pins come from typical_lines (the typical corner's session) where given."""
     taps = {}
     for register, level, net, buffer, arrival in fields(lines, "TAP"):
         taps.setdefault(register, []).append((int(level), net, buffer, number(arrival, "a tap arrival")))
@@ -175,8 +180,14 @@ def choose_moves(lines, places, earliest, log=print):
     for name, driver, drive in fields(lines, "NET"):
         drives[name] = None if drive == "-" else number(drive, "a drive resistance")
     pins = {}
-    for name, pin, slew in fields(lines, "PIN"):
+    for name, pin, slew in fields(lines if typical_lines is None else typical_lines, "PIN"):
         pins.setdefault(name, []).append((pin, number(slew, "a slew")))
+    if typical_lines is not None:
+        slow_pins = {(name, pin) for name, pin, _ in fields(lines, "PIN")}
+        typical_pins = {(name, pin) for name, pins_of in pins.items() for pin, _ in pins_of}
+        if slow_pins != typical_pins:
+            raise CannotRun(f"the typical session read {len(typical_pins)} clock net pins and the slow "
+                            f"one {len(slow_pins)}")
     below = {}
     for name, cell, launch, capture in fields(lines, "BELOW"):
         below.setdefault(name, {})[cell] = (number(launch, "a launch slack"), number(capture, "a capture slack"))
@@ -266,7 +277,9 @@ def choose_moves(lines, places, earliest, log=print):
                                if up_level > level)
                 new_arrival = tap_arrival + upstream + later + stub
                 gain = arrival - new_arrival
-                slew = near_slew + SLEW_FACTOR * (later + stub)
+                # the driver's edge slows by ln 9 times its added delay, and
+                # the stub's own ramp adds in quadrature (PERI)
+                slew = math.hypot(near_slew + SLEW_FACTOR * later, SLEW_FACTOR * stub)
                 changes = {}
                 for cell in below.get(net, {}):
                     if cell != register and net not in left.get(cell, ()):
@@ -388,7 +401,19 @@ def main():
     print(f"eco flat: latest clock pin {latest[0][1]} at {float(latest[0][0]):.1f} ps; "
           f"no moved clock pin before {earliest:.1f} ps")
     try:
-        moves, gains = choose_moves(lines, read_clock_pins(args.clock_pins), earliest)
+        if top.missing(["typical"]) or lane.missing(["typical"]):
+            raise CannotRun("no parasitics of the typical corner: " + " ".join(top.missing(["typical"])
+                                                                             + lane.missing(["typical"])))
+        typical = design_settings(lane, top, "typical", work / "typical", ROOT / "flow" / "rxc_top" / "func.sdc",
+                                  ROOT / "flow" / "rxc_lane" / "func.sdc")
+        typical["clock_nets"] = sorted({words[0] for words in fields(lines, "NET")})
+        typical_lines = session("eco_flat_slews", work / "typical", typical,
+                                ["own_sta_design.tcl", "../flow/rxc_top/eco_flat_slews.tcl"])
+        check_annotation(typical_lines, "func typical", report)
+        if report.failures:
+            raise CannotRun("; ".join(report.failures))
+        moves, gains = choose_moves(lines, read_clock_pins(args.clock_pins), earliest,
+                                    typical_lines=typical_lines)
     except CannotRun as problem:
         print(f"eco flat: cannot run: {problem}")
         return 1

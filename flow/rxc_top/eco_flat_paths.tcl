@@ -152,7 +152,7 @@ proc clocked_below {net} {
       }
       if {[get_property $pin is_hierarchical]} {
         set inner [get_nets -quiet [get_full_name $pin]]
-        if {$inner ne ""} {
+        if {$inner ne "" && $inner ne "NULL"} {
           lappend nets $inner
         }
         continue
@@ -162,7 +162,7 @@ proc clocked_below {net} {
       if {[regexp {^(BUF|INV|HB|ICG|CKINV)} $ref]} {
         foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
           set out_net [get_nets -quiet -of_objects $out]
-          if {$out_net ne ""} {
+          if {$out_net ne "" && $out_net ne "NULL"} {
             lappend nets $out_net
           }
         }
@@ -182,7 +182,7 @@ proc pin_slew {pin} {
   }
   set worst ""
   set inner [get_nets -quiet [get_full_name $pin]]
-  if {$inner ne ""} {
+  if {$inner ne "" && $inner ne "NULL"} {
     foreach leaf [get_pins -quiet -of_objects $inner] {
       if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"} {
         set slew [get_property $leaf slew_max]

@@ -96,6 +96,19 @@ def main():
     moves, said = choose((CASES / "session_slew.txt").read_text().splitlines(), places)
     expect(moves == [] and any("of slew at its clock pin" in line for line in said),
            "a move onto a net whose nearest pin has 58 ps of slew is refused")
+    slew_lines = (CASES / "session_slew.txt").read_text().splitlines()
+    typical = [line for line in (CASES / "session_accept.txt").read_text().splitlines() if line.startswith("PIN ")]
+    said = []
+    moves, _ = eco_flat.choose_moves(slew_lines, eco_flat.read_clock_pins(places), -1e9, said.append,
+                                     typical_lines=typical)
+    expect(moves == [("r", 1, "A")],
+           f"the same move is taken where the typical corner's session reads 30 ps at that pin ({moves})")
+    try:
+        eco_flat.choose_moves(slew_lines, eco_flat.read_clock_pins(places), -1e9, said.append,
+                              typical_lines=typical[1:])
+        expect(False, "the choice stops when the typical session lacks a pin of the slow one")
+    except CannotRun:
+        expect(True, "the choice stops when the typical session lacks a pin of the slow one")
     moves, said = choose((CASES / "session_accept.txt").read_text().splitlines(), places, earliest=470.0)
     expect(moves == [] and any("before 470.0 ps" in line for line in said),
            "a move that brings the clock before the skew limit's earliest arrival is refused")

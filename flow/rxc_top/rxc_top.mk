@@ -153,10 +153,10 @@ top_flat_run = TOP_FLAT_STEP=$(1) TOP_FLAT_IN=$(2) TOP_FLAT_OUT=$(3) TOP_FLAT_MO
    TOP_FLAT_CHANGED=$(top_build)/5_eco_flat_changed.txt TOP_FLAT_KEPT=$(top_build)/5_eco_flat_kept.txt \
    TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
    $(top_openroad) -log $(top_build)/$(3).log flow/rxc_top/eco_flat.tcl
-top_flat_session_deps := flow/rxc_top/eco_flat.py flow/rxc_top/eco_flat_paths.tcl scripts/own_sta.py \
-  scripts/own_sta_design.tcl flow/common/strict_sdc.tcl flow/rxc_top/func.sdc flow/rxc_lane/func.sdc \
-  $(TOP_FLAT_SIGNOFF)/parasitics/SS.spef $(TOP_FLAT_SIGNOFF)/layout/final.v \
-  $(TOP_FLAT_LANE)/layout/final.v $(TOP_FLAT_LANE)/parasitics/SS.spef
+top_flat_session_deps := flow/rxc_top/eco_flat.py flow/rxc_top/eco_flat_paths.tcl flow/rxc_top/eco_flat_slews.tcl \
+  scripts/own_sta.py scripts/own_sta_design.tcl flow/common/strict_sdc.tcl flow/rxc_top/func.sdc flow/rxc_lane/func.sdc \
+  $(addprefix $(TOP_FLAT_SIGNOFF)/parasitics/,SS.spef TT.spef) $(TOP_FLAT_SIGNOFF)/layout/final.v \
+  $(TOP_FLAT_LANE)/layout/final.v $(addprefix $(TOP_FLAT_LANE)/parasitics/,SS.spef TT.spef)
 top-eco-flat: top-eco-vt
 	@flow/common/run_when_changed.sh $(top_build)/5_eco_flat_clock_pins.txt \
 	  "TOP_BUILD=$(top_build) TOP_FLAT_IN=5_eco_vt TOP_FLAT_PLACES=$(top_build)/5_eco_flat_clock_pins.txt \
