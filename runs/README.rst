@@ -659,6 +659,18 @@ memories' typical-only views, so they are estimates.
      - 
      - 124,554.7
      - ``make-signoff-11.rst``
+   * - make-signoff-12
+     - rxc_lane, rxc_top
+     - ea47356
+     - ``make signoff`` on commit 22b5412 and on to the reworked flat-timing round's commits, on a new machine about twice as slow, from an empty build: partition rebuilt to the same ECO database, counted run SIGNOFF PASS again; the top's clock tree repeats run make-signoff-11 (513.0 ps, 73.1 ps); a trial of the new choice of clock pin moves on the top's global route; the top's detailed route was running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``make-signoff-12.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.

@@ -79,12 +79,19 @@ Open:
     (`flow/rxc_top/eco_flat_vt.py`): the top cells on the paths that flat
     timing reads under +5 ps after the round's route take the SLVT flavour
     ahead of the round's own swaps.
-  Run make-signoff-12 builds it from an empty build on a new machine; see
-  `runs/make-signoff-12.rst` for how far it has come.
-- `make signoff` from an empty build takes longer than a working session
-  on this machine kind (about nine hours; the top's three detailed routes
-  take 65 to 80 minutes each on 14 threads). It resumes where it was
-  stopped while its build folder lasts.
+  Run make-signoff-12 builds it from an empty build on a new machine
+  (`runs/make-signoff-12.rst`): the partition again passes its counted
+  run with the same figures, and the top had reached its first detailed
+  route when the record was written. A trial of the new choice of moves
+  on that run's globally routed top (placement parasitics, not the layout
+  that the round reads) moved four registers and refused every move of
+  `u_pass.current_pick[1]`, the register of the flat miss above, which
+  stayed at -28.3 ps there.
+- `make signoff` from an empty build takes longer than a working session:
+  about nine hours on run make-signoff-11's machine (the top's three
+  detailed routes 65 to 80 minutes each on 14 threads) and about twice
+  that on run make-signoff-12's. It resumes where it was stopped while its
+  build folder lasts.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -166,7 +173,9 @@ Besides the top's sign-off (see Status):
   is an estimate, and the route that follows, which lays every net again,
   is not counted at all; the second threshold-voltage round's flat step is
   there for the paths that it leaves short. Neither has been measured on
-  a layout yet.
+  a layout that the round reads; a trial on a globally routed layout is in
+  `runs/make-signoff-12.rst`. The flat step swaps cells of the top only, so
+  a path whose short part lies inside a partition stays short.
 - A route of the changed nets alone after an ECO stopped with DRT-1231 (a
   pin without access point) on scan nets that had not changed (runs
   top-eco-1 and top-eco-flat-1); the cause is not understood. The ECO
