@@ -466,7 +466,10 @@ Bad inputs
 ``scripts/own_checks_selftest.py`` writes development inputs from the placed
 databases into ``build/checks/own/selftest/inputs`` (``--inputs DIR`` takes
 existing ones) and runs every check on them once at the slow corner, the
-flat timing in ``func`` and in ``shift``, the clock slew in ``func``. It then makes one bad copy at a time and runs
+flat timing in ``func`` and in ``shift``. The clock slew check reads
+inputs written the same way from the clock tree stages (``5_cts`` of both
+levels) into ``build/checks/own/selftest/tree_inputs``, since the placed
+databases have no clock trees, and runs in ``func``. It then makes one bad copy at a time and runs
 the check on it. The check must fail with the line given below, and the run
 on the unchanged inputs must not show that line, so that the failure comes
 from the change. The bit used is ``u_buffer_read.u_write_sync.stage[3]`` and

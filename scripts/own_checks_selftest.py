@@ -205,7 +205,6 @@ def main():
     for name, command in (("flat", flat + ["--lane", str(lane), "--top", str(top)]),
                           ("flat_shift", flat_shift + ["--lane", str(lane), "--top", str(top)]),
                           ("clocks", clocks + ["--lane", str(lane), "--top", str(top)]),
-                          ("clock_slew", slew + ["--lane", str(lane), "--top", str(top)]),
                           ("gray", gray + ["--lane", str(lane)]),
                           ("cells", cells + ["--lane", str(ROOT / "build/flow/rxc_lane/4_place.odb"),
                                              "--top", str(ROOT / "build/flow/rxc_top/4_place.odb")])):
@@ -289,13 +288,30 @@ def main():
                        rf"^FAIL clocks {args.corner}: lane_rclk\d from u_lane\d/lane_rclk .* at u_lane\d/"
                        + re.escape(LANE_LEAF) + "/CLK", base["clocks"])
 
-    # clock slew: a leaf clock net of the partition with its wire capacitance
-    # multiplied by 10,000
-    leaf_net = names(net_of(lane_netlist, LANE_LEAF, "CLK"))
+    # clock slew, on inputs written from the clock tree stages (the placed
+    # databases have no clock trees): a leaf clock net of the partition with
+    # its wire capacitance multiplied by 10,000
+    trees = out / "tree_inputs"
+    result = subprocess.run([str(SCRIPTS / "placed_inputs.sh"), str(trees)], capture_output=True, text=True,
+                            env=dict(os.environ, LANE_STAGE="5_cts", TOP_STAGE="5_cts"))
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        print("SELFTEST FAIL (no inputs from the clock tree stages)")
+        return 1
+    tree_lane, tree_top = trees / "rxc_lane", trees / "rxc_top"
+    tree_netlist = (tree_lane / "layout" / "final.v").read_text()
+    tree_spef = (tree_lane / "parasitics" / spef_file).read_text()
+    status, base["clock_slew"] = runner.run("base_clock_slew", slew + ["--lane", str(tree_lane), "--top", str(tree_top),
+                                                                      "--work", str(out / "base_clock_slew")])
+    verdict = [line for line in base["clock_slew"].splitlines() if line.startswith("CHECK ")]
+    print(f"base  clock_slew: {verdict[-1] if verdict else 'no verdict'}")
+    if not verdict:
+        runner.problems += 1
+    leaf_net = spef_names(tree_spef)(net_of(tree_netlist, LANE_LEAF, "CLK"))
     heavy_clock = out / "heavy_clock_net"
-    level_copy(lane, heavy_clock / "rxc_lane", spefs={spef_file: heavier_net(lane_spef, leaf_net, 1e4)})
+    level_copy(tree_lane, heavy_clock / "rxc_lane", spefs={spef_file: heavier_net(tree_spef, leaf_net, 1e4)})
     runner.expect_fail("clock_slew_heavy_net",
-                       slew + ["--lane", str(heavy_clock / "rxc_lane"), "--top", str(top),
+                       slew + ["--lane", str(heavy_clock / "rxc_lane"), "--top", str(tree_top),
                                "--work", str(heavy_clock / "work")],
                        rf"^FAIL clock slew func {args.corner}: tree: worst \S+ ps at u_lane\d/\S+ of \d+ pins: "
                        r"[1-9]\d* pins over 320 ps", base["clock_slew"])
