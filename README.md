@@ -23,7 +23,7 @@ The specification is `doc/specification.rst`, the ports and registers are in
 The figures below come from the runs named beside them, and
 `runs/README.rst` gives each run's commit. The top's come from run
 make-signoff-11: `make signoff` on commit 343bdbb, the last commit whose
-top layout was finished and signed off by a counted run
+top layout was finished and judged by a counted run
 (`runs/make-signoff-11.rst`). The current commit builds the top in another
 way from the threshold-voltage round's layout on (see below), and that
 layout has not been measured yet.
@@ -32,8 +32,8 @@ Closed:
 
 - The partition `rxc_lane` is signed off: its whole `signoff run` gives
   **SIGNOFF PASS** with 26 checks (run make-signoff-11, on commits 343bdbb,
-  90f4532 and a154a16, the same figures as runs signoff-lane-5 and
-  make-signoff-10). Its RTL has not changed since it was first signed off.
+  90f4532 and a154a16, and run make-signoff-12 on 22b5412, with the same
+  figures as runs signoff-lane-5 and make-signoff-10). Its RTL has not changed since it was first signed off.
 - The top's command path was mended at commit e5f3c7a (see RTL freeze). All
   twelve bench runs pass at both levels on the current RTL (`make bench-top`,
   `make bench-lane`), with 100% of lines and branches covered.
@@ -69,8 +69,8 @@ Open:
     wire add to the tap net's driver, the later clock of every register and
     memory below that net and the earlier one below the net that the pin
     leaves, and the slew at the moved pin, and refuses a move that brings
-    another register under its target or that slew over 60 ps at the slow
-    corner;
+    another register under its target or that slew over 60 ps at the
+    typical corner (sign-off's limit), read by a second flat session there;
   - the clock buffer move of commit 90f4532 (which ran from 90f4532 and
     again from a154a16 to 22b5412) and the second threshold-voltage
     round's clock step (commits 11a17ca and 22b5412) are kept in
