@@ -99,3 +99,23 @@ later, to -13.5 ps. With the typical corner's slews the
 three move together. ``current_pick[1]`` stays at -28.3 ps on this
 layout, and the second threshold-voltage round's flat step is the step
 that would take such a path on.
+
+Own checks' self-test
+---------------------
+
+``scripts/own_checks_selftest.py`` (commit bc90510, with the clock
+slew check's inputs written from the clock tree stages ``5_cts`` of both
+levels of this run) passed: every bad input failed with its expected line,
+among them the new clock slew case::
+
+   base  clock_slew: CHECK PASS
+   ok    clock_slew_heavy_net fails: FAIL clock slew func slow: tree: worst 145675.7 ps at u_lane3/u_buffer_write.g_entry[0].stored_data[37]$_DFF_P_/CLK of 54308 pins: 52 pins over 320 ps
+   SELFTEST PASS
+
+An earlier start on the placed databases alone, which have no clock trees,
+read 32,587.6 ps at the partitions' clock pins in the base run, so the bad
+input could not be told from it; that start was stopped, and the self-test
+now writes the inputs from the clock tree stages.
+
+The top's detailed route went from 11,890 violations after its first
+iteration to 1,939, 1,552, 73 and 11, as on run make-signoff-11.
