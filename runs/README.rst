@@ -662,7 +662,7 @@ memories' typical-only views, so they are estimates.
    * - make-signoff-12
      - rxc_lane, rxc_top
      - ea47356
-     - ``make signoff`` on commit 22b5412 and on to the reworked flat-timing round's commits, on a new machine about twice as slow, from an empty build: partition rebuilt to the same ECO database, counted run SIGNOFF PASS again; the top's clock tree repeats run make-signoff-11 (513.0 ps, 73.1 ps); a trial of the new choice of clock pin moves on the top's global route; the top's detailed route was running when recorded
+     - ``make signoff`` on commit 22b5412 and on to the reworked flat-timing round's commits, on a new machine about twice as slow, from an empty build: partition rebuilt to the same ECO database, counted run SIGNOFF PASS again; the top's clock tree repeats run make-signoff-11 (513.0 ps, 73.1 ps); a trial of the new choice of clock pin moves on the top's global route; the top's first route and final stage repeat run make-signoff-11's (-47.8 ps before the ECO rounds); stopped at the feed of the ECO round
      - 
      - 
      - 

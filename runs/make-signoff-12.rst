@@ -54,7 +54,22 @@ read (slow corner)::
 
    core_clk   slow  insertion  513.0  skew   73.1 (top and partition registers)
 
-The detailed route was running when this record was written.
+and the later stages took (seconds)::
+
+   detailed route 11,685 (14 threads, no marker), final stage 1,103, GDS 52
+
+Detailed routing went from 11,890 violations after its first iteration to
+1,939, 1,552, 73 and 11, then stayed at 8 before it reached none, as on
+run make-signoff-11. The final stage read what runs make-signoff-10 and
+make-signoff-11 read::
+
+   func: timing, extracted
+   slow  setup WNS -47.8 ps, TNS -170.2 ps  hold WNS 12.9 ps, TNS 0.0 ps
+   fast  setup WNS 166.3 ps, TNS 0.0 ps  hold WNS -4.0 ps, TNS -7.1 ps
+   core_clk   slow  insertion  550.9  skew   69.7 (top and partition registers)
+
+The run that feeds the ECO round (``rxc_top_before_eco``) was running when
+this record was written; the session's end stops the run there.
 
 Trial of the flat-timing round's choice of moves
 ------------------------------------------------
@@ -116,6 +131,3 @@ An earlier start on the placed databases alone, which have no clock trees,
 read 32,587.6 ps at the partitions' clock pins in the base run, so the bad
 input could not be told from it; that start was stopped, and the self-test
 now writes the inputs from the clock tree stages.
-
-The top's detailed route went from 11,890 violations after its first
-iteration to 1,939, 1,552, 73 and 11, as on run make-signoff-11.

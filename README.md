@@ -81,8 +81,9 @@ Open:
     ahead of the round's own swaps.
   Run make-signoff-12 builds it from an empty build on a new machine
   (`runs/make-signoff-12.rst`): the partition again passes its counted
-  run with the same figures, and the top had reached its first detailed
-  route when the record was written. A trial of the new choice of moves
+  run with the same figures, and the top's first routed layout repeats
+  run make-signoff-11's (func setup -47.8 ps before the ECO rounds); the
+  run stopped before the ECO rounds. A trial of the new choice of moves
   on that run's globally routed top (placement parasitics, not the layout
   that the round reads) moved four registers and refused every move of
   `u_pass.current_pick[1]`, the register of the flat miss above, which
