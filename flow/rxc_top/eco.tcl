@@ -198,49 +198,7 @@ if {$step eq "route"} {
     # over 60 ps at the slow corner, whose slews are the larger, has its
     # registers split in two halves by position, each behind a BUFx12f of
     # its own at the half's centre.
-    set split 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set sinks {}
-      set worst 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
-          continue
-        }
-        set pin [get_pins [$iterm getName /]]
-        set slew [get_property $pin slew_max]
-        set worst [expr {max($worst, $slew)}]
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $pin $x $y $iterm]
-      }
-      if {$worst <= 60 || [llength $sinks] < 2} {
-        continue
-      }
-      set sinks [lsort -integer -index 1 $sinks]
-      set half [expr {[llength $sinks] / 2}]
-      set index 0
-      foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
-        set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-        set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap sink $group {lindex $sink 0}] \
-          -buffer_name clk_slew_${split}_$index -net_name clk_slew_net_${split}_$index
-        # the buffer that now drives the group (insert_buffer may number
-        # the name that it is given)
-        set driver [[[lindex $group 0 3] getNet] getFirstOutput]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx12f_ASAP7_75t_L"
-            || [$driver getInst] eq [[$net getFirstOutput] getInst]} {
-          error "eco func: no new clock buffer drives [lindex $group 0 0]"
-        }
-        set buffer [$driver getInst]
-        $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
-        $buffer setPlacementStatus PLACED
-        incr index
-      }
-      puts "eco func: clock net [$net getName], [llength $sinks] registers up to [format %.1f $worst] ps of slew at the slow corner, split in two"
-      incr split
-    }
+    set split [split_slow_clock_nets 60 clk_slew]
     puts "eco func: $split clock nets split"
     # Slew first (37 pins over the limit in run signoff-top-1), then setup,
     # then hold. The held scan controls are freed for repair_design, as in
