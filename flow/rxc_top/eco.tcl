@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/clock_split.tcl
 
 # The ECO round on the routed top, in sessions of its own, since a session
 # holds one mode's constraints. The repair steps read sign-off's

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/clock_split.tcl
 set ::clock_tree_built 1
 load_top $top_build/5_cts.odb
 

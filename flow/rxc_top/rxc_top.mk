@@ -72,7 +72,7 @@ top-cts: top-place
 	@$(call top_stage,cts,5_cts,4_place,flow/rxc_top/clocks.tcl)
 
 top-grt: top-cts
-	@$(call top_stage,grt,5_1_grt,5_cts,flow/rxc_top/clocks.tcl,$(top_route_threads))
+	@$(call top_stage,grt,5_1_grt,5_cts,flow/rxc_top/clocks.tcl flow/rxc_top/clock_split.tcl,$(top_route_threads))
 
 # hold repair in shift, before detailed routing
 # (func_critical.tcl first lists the nets that func setup can't spare)
@@ -99,7 +99,7 @@ TOP_ECO_PARASITICS ?= build/signoff/rxc_top/parasitics
 top_eco_run = TOP_ECO_STEP=$(1) TOP_ECO_IN=$(2) TOP_ECO_OUT=$(3) TOP_ECO_CORNER=$(4) TOP_ECO_PARASITICS=$(TOP_ECO_PARASITICS) \
    TOP_BUILD=$(top_build) LANE_ABSTRACT=$(top_lane_abstract) \
    $(subst -threads $(top_threads),-threads $(top_route_threads),$(top_openroad)) -log $(top_build)/$(3).log flow/rxc_top/eco.tcl
-top_eco_deps = flow/rxc_top/eco.tcl flow/rxc_top/clocks.tcl $(top_common) $(top_lane_views) \
+top_eco_deps = flow/rxc_top/eco.tcl flow/rxc_top/clocks.tcl flow/rxc_top/clock_split.tcl $(top_common) $(top_lane_views) \
   $(top_lane_abstract)/rxc_lane_typical.lib $(addprefix $(TOP_ECO_PARASITICS)/,SS.spef TT.spef FF.spef)
 
 top-eco-repair: top-route
