@@ -74,6 +74,10 @@ proc legalise_and_reroute {} {
 # the slow corner on the global route's estimate is split in two in the
 # same way, ahead of the repairs.
 global_route -start_incremental
+# insert_buffer legalises each new buffer with the detailed placer, which
+# stopped with a floating point exception (Opendp::pointOffMacro) in this
+# session until a detailed placement had set it up
+detailed_placement
 set split [split_slow_clock_nets 60 clk_split]
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_build/5_1_grt_clock_split.rpt
