@@ -9,6 +9,7 @@ help:
 	@echo "make ci            what CI runs on every landing"
 	@echo "make lane-place    partition through placement (lane-synth, lane-floorplan, lane-pdn first)"
 	@echo "make lane-abstract partition LEF and timing views from its routed database"
+	@echo "make lane-views    copy the partition's views just built over the committed ones in views/rxc_lane (lane-views-check compares them)"
 	@echo "make top-place     top through placement, on the partition's abstract"
 	@echo "make top-grt       top through its clock tree and global route with repair"
 	@echo "make top-gds       top through shift hold repair, detailed route, final stage and GDS (TOP_ROUTED=5_eco: with the ECO round; 5_eco_vt: and the threshold-voltage round)"
@@ -97,8 +98,8 @@ signoff_feed = flow/common/run_when_changed.sh $(2)/report.json \
   $(3) signoff/$(1).toml signoff/$(1).limits.toml || true
 # the build files that the levels' sign-off configurations name
 lane_layout := $(addprefix build/flow/rxc_lane/,1_synth.v 6_final.odb 6_final.gds)
-top_layout := $(addprefix build/flow/rxc_top/,1_synth.v 6_final.odb 6_final.gds) \
-  $(addprefix build/flow/rxc_lane/,rxc_lane.lef 6_final.gds rxc_lane_slow.lib rxc_lane_fast.lib rxc_lane_typical.lib)
+top_layout := $(addprefix build/flow/rxc_top/,1_synth.v 6_final.odb 6_final.gds) build/flow/rxc_lane/6_final.gds \
+  $(addprefix views/rxc_lane/,rxc_lane.lef rxc_lane_slow.lib rxc_lane_fast.lib rxc_lane_typical.lib)
 # A counted run runs again when its level's layout, the committed sources or
 # any uncommitted change (signoff_source, written at the start of make
 # signoff), or the sign-off command's version changed; its verdict is the
@@ -115,22 +116,27 @@ signoff:
 	@mkdir -p build/signoff && rm -f $(signoff_status)
 	@{ $(SIGNOFF) --version; git rev-parse HEAD^{tree}; git status --porcelain; git diff HEAD; } > $(signoff_source).new \
 	  && mv $(signoff_source).new $(signoff_source)
-	@$(call signoff_step,$(MAKE) lane-abstract,partition to GDS and views)
-	@# the ECO round reads the parasitics of a first sign-off run of the slack and clocks checks, whose verdict does not count
-	@$(call signoff_feed,rxc_lane,build/signoff/rxc_lane_before_eco,$(lane_layout))
-	@$(call signoff_step,$(MAKE) lane-eco ECO_MODE=func LANE_ECO_PARASITICS=build/signoff/rxc_lane_before_eco/parasitics \
-	  && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views)
-	@# The partition's counted run reads the partition's layout only and nothing of it is read before the
-	@# flat-timing round (its netlist and parasitics), so it runs beside the top's steps to GDS, and its
-	@# verdict is taken once those are done.
-	@rm -f build/signoff/rxc_lane.rc
-	@( { $(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)); } > build/signoff/rxc_lane.step.log 2>&1; \
-	   echo $$? > build/signoff/rxc_lane.rc ) &
+	@# The partition runs beside the top, which reads its committed views (views/rxc_lane): to GDS and
+	@# views, the ECO round on the parasitics of a first sign-off run of the slack and clocks checks (whose
+	@# verdict does not count) and its views, the check that those views equal the committed ones, and its
+	@# counted run. Its steps' lines go to build/signoff/rxc_lane_chain.log; the top's final stage waits
+	@# for its GDS (rxc_lane_views.rc), and the top's sign-off runs for its counted run (rxc_lane.rc).
+	@rm -f build/signoff/rxc_lane.rc build/signoff/rxc_lane_views.rc
+	@( $(call signoff_step,$(MAKE) lane-abstract,partition to GDS and views); \
+	   $(call signoff_feed,rxc_lane,build/signoff/rxc_lane_before_eco,$(lane_layout)); \
+	   $(call signoff_step,$(MAKE) lane-eco ECO_MODE=func LANE_ECO_PARASITICS=build/signoff/rxc_lane_before_eco/parasitics \
+	     && $(MAKE) lane-abstract LANE_ROUTED=5_eco,partition ECO round and its views); \
+	   $(call signoff_step,$(MAKE) lane-views-check,partition views equal the committed ones); \
+	   touch build/signoff/rxc_lane_views.rc; \
+	   { $(call signoff_counted,rxc_lane,build/signoff/rxc_lane,$(lane_layout)); } > build/signoff/rxc_lane.step.log 2>&1; \
+	   echo $$? > build/signoff/rxc_lane.rc ) > build/signoff/rxc_lane_chain.log 2>&1 &
 	@# The top's global route stage stops before detailed routing when func setup is more than 30 ps short
 	@# (flow/rxc_top/grt.tcl), unless ROUTE_ANYWAY is set. Its repair leaves -93.5 ps into the partitions'
 	@# mx_a pins (run top-route-11's global route; a clean rebuild of commit c3f4656 gave the same report and
 	@# stopped there), which the ECO rounds below close on sign-off's parasitics, so the sign-off chain routes on.
-	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-gds,top to GDS)
+	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-route,top to detailed route)
+	@while [ ! -f build/signoff/rxc_lane_views.rc ]; do sleep 60; done; cat build/signoff/rxc_lane_chain.log
+	@$(call signoff_step,ROUTE_ANYWAY=1 $(MAKE) top-gds,top final stage and GDS)
 	@while [ ! -f build/signoff/rxc_lane.rc ]; do sleep 60; done; cat build/signoff/rxc_lane.step.log; \
 	  $(call signoff_step,test "$$(cat build/signoff/rxc_lane.rc)" = 0,signoff run rxc_lane)
 	@# the top's ECO round reads the parasitics of a first run of the slack and clocks checks of its own

@@ -13,7 +13,10 @@ The hand-off views of the partition come from its routed and filled
 database: ``make lane-abstract`` writes the LEF abstract and the timing models
 at the slow, typical and fast corners into ``build/flow/rxc_lane/``, beside
 the GDS (``6_final.gds``), the netlist (``6_final.v``) and the SPEF. The
-top's GDS merges the partition's. The constraints by mode are in
+views of the partition's ECO layout are committed in ``views/rxc_lane/``,
+which the top's flow and sign-off read; ``make lane-views-check`` fails
+unless the views just built equal those copies. The top's GDS merges the
+partition's. The constraints by mode are in
 ``flow/rxc_lane/`` and ``flow/rxc_top/`` (``func.sdc`` and ``shift.sdc``).
 ``make lane-abstract-placed`` writes the views from the placed database
 instead, which is what CI uses.

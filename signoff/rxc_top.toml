@@ -29,9 +29,19 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rxc_lane"
-lef = "build/flow/rxc_lane/rxc_lane.lef"
+lef = "views/rxc_lane/rxc_lane.lef"
 gds = "build/flow/rxc_lane/6_final.gds"
-lib = { slow = "build/flow/rxc_lane/rxc_lane_slow.lib", fast = "build/flow/rxc_lane/rxc_lane_fast.lib", typical = "build/flow/rxc_lane/rxc_lane_typical.lib" }
+lib = { slow = "views/rxc_lane/rxc_lane_slow.lib", fast = "views/rxc_lane/rxc_lane_fast.lib", typical = "views/rxc_lane/rxc_lane_typical.lib" }
+
+# the top is built on the partition's committed views; they must equal the
+# ones that the partition's flow builds from the GDS above
+[[rebuilt]]
+committed = "views/rxc_lane/*.lef"
+built = "build/flow/rxc_lane/*.lef"
+
+[[rebuilt]]
+committed = "views/rxc_lane/*.lib"
+built = "build/flow/rxc_lane/*.lib"
 
 [[crossing]]
 scheme = "other"

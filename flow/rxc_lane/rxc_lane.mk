@@ -17,7 +17,8 @@ lane_stage = flow/common/run_when_changed.sh $(lane_build)/$(2).odb \
   $(lane_build)/$(3).odb flow/rxc_lane/$(1).tcl $(lane_common) $(lane_sdc)
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-cts-views lane-grt lane-route \
-        lane-final lane-abstract lane-abstract-placed lane-eco lane-route-picture lane-gds-check-selftest
+        lane-final lane-abstract lane-abstract-placed lane-eco lane-route-picture lane-gds-check-selftest \
+        lane-views lane-views-check
 
 # MAKEFLAGS is emptied, so that the flow's make runs one job at a time: its rule for 1_2_yosys.v and
 # 1_2_yosys.sdc names two targets that are not grouped, and under make ci's -j2 both ran synthesis at
@@ -146,3 +147,25 @@ lane-eco: lane-route
 lane-route-picture: lane-route
 	klayout -zz -rd source=$(lane_build)/5_route.png -rd target=runs/img/rxc_lane_route.png -rd width=800 \
 	  -r flow/rxc_lane/scale_picture.py
+
+# The partition's hand-off views (LEF and the three Liberty views), as
+# make signoff builds them from the ECO round's layout, are committed in
+# views/rxc_lane, and the top's flow reads those, so that the top starts at
+# once while the partition is built beside it. make lane-views copies the
+# views just built over the committed ones; lane-views-check fails unless
+# every built view equals its committed copy byte for byte.
+lane_handoff := views/rxc_lane
+lane_handoff_files := rxc_lane.lef rxc_lane_slow.lib rxc_lane_typical.lib rxc_lane_fast.lib
+
+lane-views:
+	cp $(addprefix $(lane_build)/,$(lane_handoff_files)) $(lane_handoff)/
+
+lane-views-check:
+	@status=0; \
+	for file in $(lane_handoff_files); do \
+	  if ! test -f $(lane_build)/$$file; then echo "lane views: $(lane_build)/$$file is missing"; status=1; \
+	  elif ! test -f $(lane_handoff)/$$file; then echo "lane views: $(lane_handoff)/$$file is missing"; status=1; \
+	  elif ! cmp -s $(lane_build)/$$file $(lane_handoff)/$$file; then \
+	    echo "lane views: $(lane_build)/$$file differs from the committed $(lane_handoff)/$$file (make lane-views copies it)"; status=1; \
+	  else echo "lane views: $$file equals the committed view"; fi; \
+	done; exit $$status

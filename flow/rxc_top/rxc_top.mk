@@ -2,9 +2,11 @@ top_build := build/flow/rxc_top
 top_threads := 4
 top_orfs_results := $(top_build)/orfs/results/asap7/rxc_top/base
 
-# the lane flow's abstract once it exists, the stand-in until then; another
-# folder of views (TOP_LANE_VIEWS=build/flow/rxc_lane/cts_views) can be named
-top_lane_abstract := $(or $(TOP_LANE_VIEWS),$(if $(wildcard build/flow/rxc_lane/rxc_lane.lef),build/flow/rxc_lane,$(top_build)/standin))
+# the partition's committed hand-off views (views/rxc_lane, which make
+# lane-views-check holds equal to the ones that the partition's flow
+# builds), the stand-in without them; another folder of views
+# (TOP_LANE_VIEWS=build/flow/rxc_lane/cts_views) can be named
+top_lane_abstract := $(or $(TOP_LANE_VIEWS),$(if $(wildcard views/rxc_lane/rxc_lane.lef),views/rxc_lane,$(top_build)/standin))
 top_lane_views := $(addprefix $(top_lane_abstract)/,rxc_lane.lef rxc_lane_slow.lib rxc_lane_fast.lib)
 
 top_orfs := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
