@@ -52,7 +52,7 @@ Open:
   - the project's flat timing check: func setup -7.3 ps at the slow corner
     (total -7.6 ps) from `u_pass.current_pick[4]` into
     `u_lane2/pass_b[0]`, which sign-off, timing the partition through its
-    view, reads as met (`signoff/pending`, row `rxc_top:flat_timing`, a
+    view, reads as met (`signoff/pending`, row `own-checks:flat_timing:rxc_top`, a
     key of the project's own that sign-off does not judge). The path read +32.4 ps before the round. The round
     moved `u_pass.current_pick[1]` onto the input net of its leaf buffer,
     a BUFx2, whose load rose from 2.7 to 6.4 fF, so every other register
