@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
-source [file dirname [info script]]/clock_split.tcl
 set ::clock_tree_built 1
 load_top $top_build/5_cts.odb
 
@@ -65,24 +64,6 @@ proc legalise_and_reroute {} {
   estimate_parasitics -global_routing
   puts "global route again: setup slow [scene_slack slow max] ps, hold slow [scene_slack slow min] ps, fast [scene_slack fast min] ps"
 }
-# Sign-off holds register clock pins to 60 ps of slew at the typical
-# corner. On the first routed layout of run make-signoff-11, before the ECO
-# round, 24 of 4,707 register clock pins read more (up to 89.6 ps at
-# u_command.read_index_q), and the ECO round split two clock nets after
-# routing, so that the repairs met those registers' later clock only on
-# another route. Here a clock net whose register pins read over 60 ps at
-# the slow corner on the global route's estimate is split in two in the
-# same way, ahead of the repairs.
-global_route -start_incremental
-# insert_buffer legalises each new buffer with the detailed placer, which
-# stopped with a floating point exception (Opendp::pointOffMacro) in this
-# session until a detailed placement had set it up
-detailed_placement
-set split [split_slow_clock_nets 60 clk_split]
-detailed_placement
-global_route -end_incremental -congestion_report_file $top_build/5_1_grt_clock_split.rpt
-estimate_parasitics -global_routing
-puts "global route: $split clock nets split for slew; setup slow [scene_slack slow max] ps, hold slow [scene_slack slow min] ps, fast [scene_slack fast min] ps"
 set held [get_ports {scan_en scan_mode}]
 unset_case_analysis $held
 repair_design -slew_margin 20 -max_wire_length $max_wire_length
@@ -105,8 +86,7 @@ check_macros_or_fail
 estimate_parasitics -global_routing
 
 set file [open $report a]
-puts $file "\nclock nets split for slew at the slow corner (over 60 ps): $split"
-puts $file "before repair: setup slow WNS [lindex $before 0] ps, hold slow WNS [lindex $before 1] ps, fast WNS [lindex $before 2] ps, slew violations [lindex $before 3], capacitance violations [lindex $before 4]"
+puts $file "\nbefore repair: setup slow WNS [lindex $before 0] ps, hold slow WNS [lindex $before 1] ps, fast WNS [lindex $before 2] ps, slew violations [lindex $before 3], capacitance violations [lindex $before 4]"
 puts $file "after repair:  setup slow WNS [scene_slack slow max] ps (TNS [scene_tns slow max] ps), hold slow WNS [scene_slack slow min] ps, fast WNS [scene_slack fast min] ps, slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 close $file
 write_clock_report $report "clock tree, after global route"

@@ -74,7 +74,7 @@ top-cts: top-place
 	@$(call top_stage,cts,5_cts,4_place,flow/rxc_top/clocks.tcl)
 
 top-grt: top-cts
-	@$(call top_stage,grt,5_1_grt,5_cts,flow/rxc_top/clocks.tcl flow/rxc_top/clock_split.tcl,$(top_route_threads))
+	@$(call top_stage,grt,5_1_grt,5_cts,flow/rxc_top/clocks.tcl,$(top_route_threads))
 
 # hold repair in shift, before detailed routing
 # (func_critical.tcl first lists the nets that func setup can't spare)
