@@ -449,7 +449,9 @@ def lane_reset():
     second = end + GAP_LINES
     end = case.stream(ALL, second, 36)
     third = end + GAP_LINES
-    case.stream(ALL, third, 11)
+    end = case.stream(ALL, third, 11)
+    fourth = end + GAP_LINES
+    case.stream(ALL, fourth, 8)
     resets = [(0, FIRST_LINE + 16 + 12 * 9 + 5, 25_000), (2, FIRST_LINE + 16 + 12 * 20 + 5, 30_000),
               (1, second + 16 + 12 * 9 + 5, 20_000), (3, second + 16 + 12 * 20 + 5, 45_000)]
     for lane, line, length in resets:
@@ -459,12 +461,18 @@ def lane_reset():
     # one short of a stream gap
     release_ps = case.edge_ps(0, third - lockstep.STREAM_GAP_CYCLES + 1) - 3000
     case.event(lockstep.LANE_RESET, release_ps - 16_000, 16_000, lane_exact=True)
+    # and again before the fourth stream, released 3 ns before the edge that
+    # starts lane 0's last 16 idle cycles, exactly a stream gap
+    release_ps = case.edge_ps(0, fourth - lockstep.STREAM_GAP_CYCLES) - 3000
+    case.event(lockstep.LANE_RESET, release_ps - 16_000, 16_000, lane_exact=True)
     for first, length, flags in ((0, 4, 0), (4, 3, 0), (12, 5, 1), (17, 2, 1), (23, 6, 5), (30, 3, 5)):
         case.window(0, first, length, flags)
     for first, length, flags in ((0, 6, 0), (12, 4, 2), (17, 2, 2), (23, 8, 10)):
         case.window(1, first, length, flags)
     for first, length in ((0, 3), (3, 5)):
         case.window(2, first, length, 1)
+    for first, length in ((0, 2), (2, 5)):
+        case.window(3, first, length)
     case.description = (
         "Each lane is reset once on its own while traffic runs: lane 0 (25 ns) near block 9 and lane 2 "
         "(30 ns) near block 20 of the first stream, lane 1 (20 ns) near block 9 and lane 3 (45 ns) near "
@@ -475,9 +483,12 @@ def lane_reset():
         "whose membership depends on the reset's timing against the release. In the gap before the third "
         "stream lane 0 is reset again for 16 ns, released 3 ns before the lane clock edge that begins the "
         "15th lane cycle before its first word. Counted from that edge, lane_valid is low for only 15 lane "
-        "cycles, so the third stream does not start on lane 0, and its windows have lane 0's flag set. The "
-        "event variants leave this reset in place against the lane clock and move only its effect on the "
-        "core side.")
+        "cycles, so the third stream does not start on lane 0, and its windows have lane 0's flag set. In "
+        "the gap before a fourth stream lane 0 is reset once more for 16 ns, released 3 ns before the edge "
+        "that begins the 16th lane cycle before its first word, so lane_valid is low for exactly the 16 "
+        "lane cycles of a stream gap and the fourth stream starts on all four lanes, with windows from "
+        "block 0 that have no flag set. The event variants leave these two resets in place against the "
+        "lane clock and move only their effect on the core side.")
     return case
 
 
