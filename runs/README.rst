@@ -671,6 +671,18 @@ memories' typical-only views, so they are estimates.
      - 
      - 
      - ``make-signoff-12.rst``
+   * - make-signoff-13
+     - rxc_lane, rxc_top
+     - ea47356
+     - ``make signoff`` from ad58a49 on to c462393, on run make-signoff-12's kind of machine, from an empty build: partition rebuilt to the same ECO database, counted run SIGNOFF PASS again, its views committed (8f9fb61); a clock net split at the top's global route gave func setup -37.1 ps against -51.0 ps without it, but shift hold -22.5 ps at the fast corner, so it was taken out (c462393); global route without it at -51.0 ps (TNS -780.2 ps); stopped in the top's first detailed route, build lost with the machine
+     - -51.0
+     - -780.2
+     - +20.2 / +10.0
+     - 
+     - 
+     - 
+     - 
+     - ``make-signoff-13.rst``
 
 The cell counts leave out the 1,556 (partition) and 8,856 (top) tap cells.
 The top's cell area includes the four partitions and the 15 memories.
