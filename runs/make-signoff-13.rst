@@ -57,9 +57,10 @@ it stays in ``clock_split.tcl`` for the ECO round's func step.
 The top without the split (commit c462393)
 ------------------------------------------
 
-The placement is the one that run make-signoff-10's start on commit
-ea47356 placed, and the one that the split was judged on above. The
-global route with repair read::
+The placement (``4_place.odb`` sha256 8f1accc1...) is the one that run
+make-signoff-10's start on commit ea47356 placed, and the one that the
+split was judged on above; run make-signoff-14 placed the same file
+again. The global route with repair read::
 
    func setup -51.0 ps, TNS -780.2 ps (slow)
    hold +20.2 ps (slow), +10.0 ps (fast)

@@ -80,11 +80,15 @@ Open:
     (`flow/rxc_top/eco_flat_vt.py`): the top cells on the paths that flat
     timing reads under +5 ps after the round's route take the SLVT flavour
     ahead of the round's own swaps.
-  Run make-signoff-12 builds it from an empty build on a new machine
-  (`runs/make-signoff-12.rst`): the partition again passes its counted
-  run with the same figures, and the top's first routed layout repeats
-  run make-signoff-11's (func setup -47.8 ps before the ECO rounds); the
-  run stopped before the ECO rounds. A trial of the new choice of moves
+  Runs make-signoff-12 and make-signoff-14 build it from an empty build
+  (`runs/make-signoff-12.rst`, `runs/make-signoff-14.rst`, the latter on
+  commit cf11c86): the partition again passes its counted run with the
+  same figures, and the top's first routed layout repeats run
+  make-signoff-11's (func setup -47.8 ps before the ECO rounds). Neither
+  has reached the ECO rounds' layouts, on which the changes above act.
+  Run make-signoff-13 (`runs/make-signoff-13.rst`) tried a clock net
+  split in the top's global-route stage, which gained setup there but
+  left shift hold at -22.5 ps at the fast corner, and is not in the flow. A trial of the new choice of moves
   on that run's globally routed top (placement parasitics, not the layout
   that the round reads) moved four registers and refused every move of
   `u_pass.current_pick[1]`, the register of the flat miss above, which
