@@ -67,7 +67,17 @@ stage read what they read::
    cell area 124554.7 um2, utilization 97.4%
    core_clk   slow  insertion  550.9  skew   69.7 (top and partition registers)
 
-The run that feeds the top's ECO round (``rxc_top_before_eco``) began at
-08:48 UTC. The ECO rounds, the flat-timing round with its new choice of
+The run that feeds the top's ECO round (``rxc_top_before_eco``, slack
+1,283 s, clocks 1,881 s) read what run make-signoff-11's read::
+
+   fail setup/func/SS: -0.047711 ns (at least 0), res_ready to u_result.words_q[5]$_SDFF_PN0_/D; 6 of 11945 endpoints miss, by 0.1697 ns in all
+   fail hold/func/FF: -0.004035 ns (at least 0), ... 2 of 11937 endpoints miss
+   fail hold/shift/TT: -0.004654 ns (at least 0), scan_in[13] to u_lane3/scan_in[1]; 3 of 11937 endpoints miss
+   fail hold/shift/FF: -0.01656 ns (at least 0), scan_in[14] to u_lane3/scan_in[2]; 14 of 11937 endpoints miss
+   fail output_hold/shift/FF: -0.009783 ns (at least 0), u_lane2/scan_out[0] to scan_out[8]; 1 of 84 endpoints miss
+   fail slew/func/TT: 89.642 ps (at most 60), u_command.read_index_q$_SDFF_PN0_/CLK; 24 of 4707 pins over
+
+The ECO round's repair steps began at 09:14 UTC. The ECO round's route,
+the threshold-voltage round, the flat-timing round with its new choice of
 clock pin moves, the second threshold-voltage round with its flat step,
 the top's counted run and the own checks have not run yet.
