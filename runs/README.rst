@@ -686,7 +686,7 @@ memories' typical-only views, so they are estimates.
    * - make-signoff-14
      - rxc_lane, rxc_top
      - ea47356
-     - ``make signoff`` on commit cf11c86 from an empty build, on run make-signoff-13's machine: partition rebuilt to the same ECO database and views (equal to the committed ones), counted run SIGNOFF PASS again; the top's placement, clock tree, global route, shift hold stage, first detailed route (11,132 s, no marker) and final stage repeat the earlier runs' figures (func setup -47.8 ps, TNS -170.2 ps before the ECO rounds); the ECO rounds and the top's counted run not yet reached
+     - ``make signoff`` on commit cf11c86 from an empty build, on run make-signoff-13's machine: partition rebuilt to the same ECO database and views (equal to the committed ones), counted run SIGNOFF PASS again; the top's placement, clock tree, global route, shift hold stage, first detailed route (11,132 s, no marker) and final stage repeat the earlier runs' figures (func setup -47.8 ps, TNS -170.2 ps before the ECO rounds), and so do its feeding run and the ECO round's repair steps; stopped in the ECO round's route
      - -47.8
      - -170.2
      - +12.9 / -4.0

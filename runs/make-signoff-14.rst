@@ -77,7 +77,16 @@ The run that feeds the top's ECO round (``rxc_top_before_eco``, slack
    fail output_hold/shift/FF: -0.009783 ns (at least 0), u_lane2/scan_out[0] to scan_out[8]; 1 of 84 endpoints miss
    fail slew/func/TT: 89.642 ps (at most 60), u_command.read_index_q$_SDFF_PN0_/CLK; 24 of 4707 pins over
 
-The ECO round's repair steps began at 09:14 UTC. The ECO round's route,
-the threshold-voltage round, the flat-timing round with its new choice of
+The ECO round's repair steps (1,319 s) chose what they chose on runs
+make-signoff-10 and make-signoff-11::
+
+   eco shift: 46 cells new, moved or resized, 91 nets to route again        (fast; hold -16.6 ps to +10.0 ps before routing)
+   eco shift: 0 cells new, moved or resized, 0 nets to route again          (typical and slow)
+   eco func: 2 clock nets split
+   eco func: 55 cells new, moved or resized, 114 nets to route again
+   eco func: after, with the changed nets unextracted, slow setup WNS 14.9 ps, hold WNS 25.1 ps, fast setup WNS 208.1 ps, hold WNS 10.0 ps
+
+The ECO round's route (every net routed again) began at 09:37 UTC. The
+threshold-voltage round, the flat-timing round with its new choice of
 clock pin moves, the second threshold-voltage round with its flat step,
 the top's counted run and the own checks have not run yet.
